@@ -101,6 +101,7 @@ module ecb #(
   logic [31:0] gnt0_data;
   logic [2:0]  gnt0_free;
   logic [3:1]  tx_push;
+  logic [3:1]  window_push;
   logic [31:0] tx_entry1;
   logic [31:0] tx_entry2;
   logic [31:0] tx_entry3;
@@ -114,19 +115,26 @@ module ecb #(
   logic        slot_open;
   logic [6:0]  slot_word;
   logic [3:1]  slot_block;
-  logic [3:1]  window_room;
+  logic        room_one;
+  logic        room_two;
+  logic [3:1]  die_room_one;
+  logic [3:1]  die_room_two;
   logic [5:0]  bucket_port;
   logic [6:0]  bucket_credits;
   logic        debit_valid;
   logic [5:0]  debit_port;
   logic [5:0]  debit_credits;
 
+  // report fields copied once per group of eight window entries
+  localparam int REPORT_COPIES = (3 * HIST_DEPTH + 7) / 8;
+
   // reports, returns and overwrites
   logic        rpt_valid;
   logic        rpt_ready;
   logic [1:0]  rpt_die;
+  logic [2*REPORT_COPIES-1:0] rpt_die_copies;
   logic [6:0]  rpt_word;
-  logic [7:0]  rpt_seen;
+  logic [8*REPORT_COPIES-1:0] rpt_seen_copies;
   logic [63:0] rpt_depth;
   logic        ret_valid;
   logic        ret_ready;
@@ -223,6 +231,7 @@ module ecb #(
     .gnt0_data(gnt0_data),
     .gnt0_free(gnt0_free),
     .tx_push(tx_push),
+    .window_push(window_push),
     .tx_entry1(tx_entry1),
     .tx_entry2(tx_entry2),
     .tx_entry3(tx_entry3),
@@ -236,7 +245,10 @@ module ecb #(
     .slot_open(slot_open),
     .slot_word(slot_word),
     .slot_block(slot_block),
-    .window_room(window_room),
+    .room_one(room_one),
+    .room_two(room_two),
+    .die_room_one(die_room_one),
+    .die_room_two(die_room_two),
     .bucket_port(bucket_port),
     .bucket_credits(bucket_credits),
     .debit_valid(debit_valid),
@@ -272,8 +284,9 @@ module ecb #(
     .rpt_valid(rpt_valid),
     .rpt_ready(rpt_ready),
     .rpt_die(rpt_die),
+    .rpt_die_copies(rpt_die_copies),
     .rpt_word(rpt_word),
-    .rpt_seen(rpt_seen),
+    .rpt_seen_copies(rpt_seen_copies),
     .rpt_depth(rpt_depth),
     .slot_open(slot_open),
     .slot_word(slot_word),
@@ -281,9 +294,12 @@ module ecb #(
     .gnt_word_next(gnt_word_next),
     .gnt_die(gnt_die),
     .gnt_count(gnt_count),
-    .gnt_push(tx_push),
+    .gnt_push(window_push),
     .gnt_seq(gnt_seq),
-    .window_room(window_room),
+    .room_one(room_one),
+    .room_two(room_two),
+    .die_room_one(die_room_one),
+    .die_room_two(die_room_two),
     .window_used(window_used),
     .ovw_next(ovw_next),
     .ovw_word(ovw_word),
@@ -351,7 +367,9 @@ module ecb #(
     .led_wr_data(led_wr_data[3])
   );
 
-  ecb_flit u_flit (
+  ecb_flit #(
+    .REPORT_COPIES(REPORT_COPIES)
+  ) u_flit (
     .clk(clk_core),
     .clk_half(clk_half),
     .rst(rst),
@@ -378,8 +396,9 @@ module ecb #(
     .rpt_valid(rpt_valid),
     .rpt_ready(rpt_ready),
     .rpt_die(rpt_die),
+    .rpt_die_copies(rpt_die_copies),
     .rpt_word(rpt_word),
-    .rpt_seen(rpt_seen),
+    .rpt_seen_copies(rpt_seen_copies),
     .rpt_depth(rpt_depth),
     .ret_valid(ret_valid),
     .ret_ready(ret_ready),

@@ -28,6 +28,7 @@ module ecb_alloc (
   input  logic [2:0]  gnt0_free,
 
   output logic [3:1]  tx_push,
+  output logic [3:1]  window_push,
   output logic [31:0] tx_entry1,
   output logic [31:0] tx_entry2,
   output logic [31:0] tx_entry3,
@@ -43,7 +44,10 @@ module ecb_alloc (
   output logic        slot_open,
   output logic [6:0]  slot_word,
   input  logic [3:1]  slot_block,
-  input  logic [3:1]  window_room,
+  input  logic        room_one,
+  input  logic        room_two,
+  input  logic [3:1]  die_room_one,
+  input  logic [3:1]  die_room_two,
 
   output logic [5:0]  bucket_port,
   input  logic [6:0]  bucket_credits,
@@ -56,7 +60,7 @@ module ecb_alloc (
   logic        read_valid;
   logic [6:0]  read_word;
   logic        read_parity;
-  logic [6:0]  stage_word [7];
+  logic [6:0][6:0] stage_word;
   logic [4:0]  stage_valid;
   logic [3:0]  stage_parity;
 
@@ -68,7 +72,7 @@ module ecb_alloc (
   logic [23:0] local_sample2;
   logic [23:0] local_sample3;
   logic [23:0] local_live [1:6];
-  logic [6:0]  local_hit;
+  logic [5:0]  local_hit;
   logic [23:0] local_granted;
   logic [23:0] local_reported;
   logic [15:0] grant_group;
@@ -99,6 +103,8 @@ module ecb_alloc (
 
   logic [1:0]  pending0;
   logic [3:1]  pushed7;
+  logic [3:1]  window_room;
+  logic [3:1]  tx_room;
   logic [3:0]  tx_free [1:3];
   logic [3:0]  eligible;
   logic [6:0]  available;
@@ -118,6 +124,8 @@ module ecb_alloc (
   logic [5:0]  grant_total;
   logic        grant_local;
   logic [3:1]  grant_remote;
+  logic [3:1]  room_push;
+  logic [3:1]  insert_push;
   logic [7:0]  window_die;
   logic [15:0] window_count;
   logic [15:0] die_count [4];
@@ -145,6 +153,7 @@ module ecb_alloc (
   assign tbl_rd_addr = read_word;
 
   // word of each pipeline cycle
+  (* keep *)
   always_ff @(posedge clk) begin
     stage_word[0] <= read_word;
     for (int k = 1; k < 7; k++) begin
@@ -186,16 +195,18 @@ module ecb_alloc (
     end
   end
 
-  // report hits of the words in cycles 0 to 6, registered a cycle ahead
+  // report hits of the words in cycles 0 to 5, registered a cycle ahead
   always_ff @(posedge clk) begin
     local_hit[0] <= loc_rpt_next && loc_rpt_word == read_word;
-    for (int k = 1; k < 7; k++) begin
+    for (int k = 1; k < 6; k++) begin
       local_hit[k] <= loc_rpt_next && loc_rpt_word == stage_word[k-1];
     end
   end
 
   // The sample at the read edge of u_occ0 misses a report written at that
-  // edge, like the depth. The live copy takes every report up to cycle 6.
+  // edge, like the depth. The live copy takes every report up to cycle 6,
+  // the one at the edge that closes cycle 6 a cycle early. Reports are four
+  // cycles apart, so that one never meets a hit in cycle 5.
   always_ff @(posedge clk) begin
     local_sample1 <= local_read;
     local_sample2 <= local_sample1;
@@ -204,22 +215,21 @@ module ecb_alloc (
       local_live[1] <= drain(local_read, loc_rpt_applied);
     else
       local_live[1] <= local_read;
-    for (int k = 1; k < 6; k++) begin
+    for (int k = 1; k < 5; k++) begin
       if (local_hit[k])
         local_live[k+1] <= drain(local_live[k], loc_rpt_applied);
       else
         local_live[k+1] <= local_live[k];
     end
+    if (local_hit[5] || (loc_rpt_next && loc_rpt_word == stage_word[5]))
+      local_live[6] <= drain(local_live[5], loc_rpt_applied);
+    else
+      local_live[6] <= local_live[5];
   end
 
   always_comb begin
-    logic [23:0] base;
-    if (local_hit[6])
-      base = drain(local_live[6], loc_rpt_applied);
-    else
-      base = local_live[6];
     for (int c = 0; c < 4; c++) begin
-      local_granted[6*c +: 6] = base[6*c +: 6] + 6'(die_count[0][4*c +: 4]);
+      local_granted[6*c +: 6] = local_live[6][6*c +: 6] + 6'(die_count[0][4*c +: 4]);
     end
   end
 
@@ -379,7 +389,12 @@ module ecb_alloc (
   always_comb begin
     eligible[0] = gnt0_free > 3'(pending0);
     for (int d = 1; d <= 3; d++) begin
-      eligible[d] = die_ready[d] && !slot_block[d] && window_room[d] && tx_free[d] > 4'(tx_push[d]) + 4'(pushed7[d]);
+      window_room[d] = (|room_push ? room_two : room_one) && (room_push[d] ? die_room_two[d] : die_room_one[d]);
+      if (room_push[d])
+        tx_room[d] = tx_free[d] > 4'(pushed7[d]) + 4'd1;
+      else
+        tx_room[d] = tx_free[d] > 4'(pushed7[d]);
+      eligible[d] = die_ready[d] && !slot_block[d] && window_room[d] && tx_room[d];
     end
   end
 
@@ -469,7 +484,10 @@ module ecb_alloc (
     end
   end
 
-  // cycle 6: grant word
+  // Cycle 6: grant word. room_push is a copy of tx_push for the room checks
+  // of the next word, and insert_push, window_die and window_count are the
+  // window's copies. Each copy is kept apart in synthesis.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int c = 0; c < 4; c++) begin
@@ -479,6 +497,8 @@ module ecb_alloc (
       grant_total <= '0;
       grant_local <= 1'b0;
       grant_remote <= '0;
+      room_push <= '0;
+      insert_push <= '0;
       north7 <= 1'b0;
       pushed7 <= '0;
     end else begin
@@ -489,12 +509,14 @@ module ecb_alloc (
       grant_total <= total;
       grant_local <= granted[0];
       grant_remote <= granted[3:1];
+      room_push <= granted[3:1];
+      insert_push <= granted[3:1];
       north7 <= gnt0_valid;
       pushed7 <= tx_push;
     end
   end
 
-  // copy of the grant word that loads the window entries, off the grant registers
+  (* keep *)
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       window_die[2*c +: 2] <= win_die[c];
@@ -517,6 +539,7 @@ module ecb_alloc (
   assign gnt0_data = {9'd0, die_count[0], stage_word[6]};
 
   assign tx_push = grant_remote;
+  assign window_push = insert_push;
   assign tx_entry1 = {die_count[1], gnt_seq[7:0], stage_word[6], tx_push[1]};
   assign tx_entry2 = {die_count[2], gnt_seq[15:8], stage_word[6], tx_push[2]};
   assign tx_entry3 = {die_count[3], gnt_seq[23:16], stage_word[6], tx_push[3]};

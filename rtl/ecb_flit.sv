@@ -1,4 +1,6 @@
-module ecb_flit (
+module ecb_flit #(
+  parameter int REPORT_COPIES = 9
+) (
   input  logic         clk,
   input  logic         clk_half,
   input  logic         rst,
@@ -30,8 +32,9 @@ module ecb_flit (
   output logic         rpt_valid,
   input  logic         rpt_ready,
   output logic [1:0]   rpt_die,
+  output logic [2*REPORT_COPIES-1:0] rpt_die_copies,
   output logic [6:0]   rpt_word,
-  output logic [7:0]   rpt_seen,
+  output logic [8*REPORT_COPIES-1:0] rpt_seen_copies,
   output logic [63:0]  rpt_depth,
 
   output logic         ret_valid,
@@ -61,7 +64,7 @@ module ecb_flit (
   logic [ENTRY_BITS-1:0] second_entry [1:3];
   logic [1:0]            write_count [1:3];
   logic [3:0]            write_ptr [1:3];
-  logic [3:0]            used [1:3];
+  logic [3:0]            write_level [1:3];
   logic [3:0]            free [1:3];
   logic [7:0]            entry_write [1:3];
   logic [7:0]            entry_clk [1:3];
@@ -69,13 +72,20 @@ module ecb_flit (
 
   // packer, clk_half
   logic [3:0]            read_ptr [1:3];
+  logic [3:0]            used_next [1:3];
   logic [3:1]            has_entry;
   logic [1:0]            last_die;
+  logic [1:0]            pick_next;
   logic [1:0]            pick;
   logic                  pick_any;
   logic [8*ENTRY_BITS-1:0] picked;
   logic [3:0]            picked_used;
   logic [2:0]            picked_read;
+  logic [1:0]            pop_pick;
+  logic [15:0]           entry_pick;
+  logic [3:0]            pop_used;
+  logic [2:0]            pop_read;
+  logic [7:0]            pop_valid;
   logic                  picked_restart;
   logic [2:0]            pack_count;
   logic [3:0]            pop_count;
@@ -115,7 +125,8 @@ module ecb_flit (
   // core side of the RX queues
   logic [2:0]            report_rd;
   logic                  report_load;
-  logic [REPORT_BITS-1:0] report_head;
+  logic [REPORT_BITS-1:0] report_next;
+  logic [REPORT_BITS-9:0] report_head;
   logic [2:0]            report_fill;
   logic [2:0]            report_fill_quiet;
   logic [2:0]            return_rd;
@@ -187,8 +198,17 @@ module ecb_flit (
         write_ptr[d] <= write_ptr[d] + {2'b0, write_count[d]};
     end
 
-    assign used[d] = write_ptr[d] - read_ptr[d];
-    assign free[d] = 4'd8 - used[d] - {3'b0, stage_valid[d]};
+    // entries written and staged, kept apart from write_ptr for the free count
+    always_ff @(posedge clk) begin
+      if (rst)
+        write_level[d] <= '0;
+      else if (quiet)
+        write_level[d] <= write_ptr[d] + {2'b0, write_count[d]};
+      else
+        write_level[d] <= write_ptr[d] + {3'b0, tx_push[d]};
+    end
+
+    assign free[d] = 4'd8 - write_level[d] + read_ptr[d];
 
     for (genvar e = 0; e < 8; e++) begin : g_entry
       assign entry_write[d][e] = quiet & (((write_ptr[d][2:0] == 3'(e)) & (write_count[d] != 2'd0)) | ((write_ptr[d][2:0] + 3'd1 == 3'(e)) & (write_count[d] == 2'd2)));
@@ -218,41 +238,60 @@ module ecb_flit (
   assign tx_free3 = free[3];
 
   // packer: next die after the last served, in the order 1, 2, 3
-  assign has_entry[1] = used[1] != 4'd0;
-  assign has_entry[2] = used[2] != 4'd0;
-  assign has_entry[3] = used[3] != 4'd0;
-
+  // The queues change only at edges without a clk_half edge, and the packer
+  // only at clk_half edges, so its choice is registered at the edge before,
+  // from the fill that the queues will have after it.
   always_comb begin
+    for (int d = 1; d <= 3; d++) begin
+      used_next[d] = write_ptr[d] + {2'b0, write_count[d]} - read_ptr[d];
+      has_entry[d] = used_next[d] != 4'd0;
+    end
     case (last_die)
-      2'd1: pick = has_entry[2] ? 2'd2 : has_entry[3] ? 2'd3 : 2'd1;
-      2'd2: pick = has_entry[3] ? 2'd3 : has_entry[1] ? 2'd1 : 2'd2;
-      default: pick = has_entry[1] ? 2'd1 : has_entry[2] ? 2'd2 : 2'd3;
+      2'd1: pick_next = has_entry[2] ? 2'd2 : has_entry[3] ? 2'd3 : 2'd1;
+      2'd2: pick_next = has_entry[3] ? 2'd3 : has_entry[1] ? 2'd1 : 2'd2;
+      default: pick_next = has_entry[1] ? 2'd1 : has_entry[2] ? 2'd2 : 2'd3;
     endcase
   end
 
-  assign pick_any = has_entry != 3'b000;
+  // The choice is registered again for the read pointers and once per queue
+  // entry for the data select. The copies are kept apart in synthesis.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      // the choice for empty queues after die 3, as last_die resets
+      pick <= 2'd3;
+      pick_any <= 1'b0;
+      picked_used <= '0;
+      picked_read <= '0;
+      pop_pick <= 2'd3;
+      pop_used <= '0;
+      pop_read <= '0;
+      entry_pick <= {8{2'd3}};
+    end else if (quiet) begin
+      pick <= pick_next;
+      pick_any <= has_entry != 3'b000;
+      picked_used <= used_next[pick_next];
+      picked_read <= read_ptr[pick_next][2:0];
+      pop_pick <= pick_next;
+      pop_used <= used_next[pick_next];
+      pop_read <= read_ptr[pick_next][2:0];
+      entry_pick <= {8{pick_next}};
+    end
+  end
 
   always_comb begin
     case (pick)
-      2'd1: begin
-        picked = queue[1];
-        picked_used = used[1];
-        picked_read = read_ptr[1][2:0];
-        picked_dest = link_map[1:0];
-      end
-      2'd2: begin
-        picked = queue[2];
-        picked_used = used[2];
-        picked_read = read_ptr[2][2:0];
-        picked_dest = link_map[3:2];
-      end
-      default: begin
-        picked = queue[3];
-        picked_used = used[3];
-        picked_read = read_ptr[3][2:0];
-        picked_dest = link_map[5:4];
-      end
+      2'd1: picked_dest = link_map[1:0];
+      2'd2: picked_dest = link_map[3:2];
+      default: picked_dest = link_map[5:4];
     endcase
+    for (int e = 0; e < 8; e++) begin
+      case (entry_pick[2*e +: 2])
+        2'd1: picked[ENTRY_BITS*e +: ENTRY_BITS] = queue[1][ENTRY_BITS*e +: ENTRY_BITS];
+        2'd2: picked[ENTRY_BITS*e +: ENTRY_BITS] = queue[2][ENTRY_BITS*e +: ENTRY_BITS];
+        default: picked[ENTRY_BITS*e +: ENTRY_BITS] = queue[3][ENTRY_BITS*e +: ENTRY_BITS];
+      endcase
+    end
   end
 
   // up to seven grant entries in queue order; a restart entry leaves alone
@@ -262,20 +301,34 @@ module ecb_flit (
     logic                  chain;
     next_flit = '0;
     chain = 1'b1;
-    pack_count = '0;
     for (int k = 0; k < 7; k++) begin
       index = picked_read + 3'(k);
       slot = picked[ENTRY_BITS*index +: ENTRY_BITS];
       chain = chain & (picked_used > 4'(k)) & slot[0];
-      if (chain) begin
+      if (chain)
         next_flit[32*k+4 +: 32] = slot;
-        pack_count = 3'(k + 1);
-      end
     end
     picked_restart = ~picked[ENTRY_BITS*picked_read];
     next_flit[3:2] = picked_dest;
     next_flit[1:0] = {1'b0, picked_restart};
-    pop_count = picked_restart ? 4'd1 : {1'b0, pack_count};
+  end
+
+  // entries taken from the queue, the same count from the valid bits alone
+  always_comb begin
+    logic [2:0] index;
+    logic       chain;
+    for (int e = 0; e < 8; e++) begin
+      pop_valid[e] = queue[pop_pick][ENTRY_BITS*e];
+    end
+    chain = 1'b1;
+    pack_count = '0;
+    for (int k = 0; k < 7; k++) begin
+      index = pop_read + 3'(k);
+      chain = chain & (pop_used > 4'(k)) & pop_valid[index];
+      if (chain)
+        pack_count = 3'(k + 1);
+    end
+    pop_count = pop_valid[pop_read] ? {1'b0, pack_count} : 4'd1;
   end
 
   assign out_free = ~out_valid | (sh_tx_ready & sh_tx_valid);
@@ -291,7 +344,7 @@ module ecb_flit (
     end else if (out_load) begin
       out_valid <= 1'b1;
       last_die <= pick;
-      read_ptr[pick] <= read_ptr[pick] + pop_count;
+      read_ptr[pop_pick] <= read_ptr[pop_pick] + pop_count;
     end else if (out_free) begin
       out_valid <= 1'b0;
     end
@@ -437,12 +490,26 @@ module ecb_flit (
     end
   end
 
+  // The die and seen fields are registered again for each group of eight
+  // window entries, which all compare against them. The copies are kept
+  // apart in synthesis.
+  assign report_next = report_queue[report_rd[1:0]];
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (report_load)
-      report_head <= report_queue[report_rd[1:0]];
+      report_head <= {report_next[80:72], report_next[63:0]};
   end
 
-  assign {rpt_die, rpt_word, rpt_seen, rpt_depth} = report_head;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (report_load) begin
+      rpt_die_copies <= {REPORT_COPIES{report_next[80:79]}};
+      rpt_seen_copies <= {REPORT_COPIES{report_next[71:64]}};
+    end
+  end
+
+  assign {rpt_die, rpt_word, rpt_depth} = report_head;
 
   // return head, one return at a time
   assign return_pair = return_queue[return_rd[1:0]];

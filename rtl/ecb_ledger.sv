@@ -63,7 +63,9 @@ module ecb_ledger (
     end
   end
 
-  // own copies of the word in cycle 6 and of the overwrite strobe
+  // Own copies of the word in cycle 6 and of the overwrite strobe, kept apart
+  // in synthesis from the same registers elsewhere.
+  (* keep *)
   always_ff @(posedge clk) begin
     gnt_word <= gnt_word_next;
     if (rst)
@@ -74,6 +76,7 @@ module ecb_ledger (
 
   // The overwrite word is held from the edge after the search starts, so its
   // distance to the word in cycle 6 is registered a cycle ahead.
+  (* keep *)
   always_ff @(posedge clk) begin
     distance <= ovw_word - gnt_word_next;
   end

@@ -36,10 +36,10 @@ module ecb_pacer (
   logic [19:0] rate_bucket;
   logic [19:0] rate_sum;
   logic [21:0] rate_over;
-  logic [20:0] rate_under;
+  logic [21:0] rate_under;
   logic [19:0] rate_burst;
   logic [6:0]  rate_debit;
-  logic [6:0]  rate_debit_all;
+  logic [5:0]  rate_debit_last;
   logic        rate_write;
   logic [19:0] rate_result;
 
@@ -68,6 +68,8 @@ module ecb_pacer (
   logic [11:0] return_result;
 
   logic [5:0]  debit_next_port;
+  logic [4:2]  debit_at_pass;
+  logic        debit_repeat;
 
   // Rate pass of port p at the edge that closes cycle S + 64*k + p. Its entry
   // is read four cycles ahead, so the first round starts at port 3; ports
@@ -100,7 +102,7 @@ module ecb_pacer (
   // pass stage 2: bucket read two cycles ahead, debits landing before the pass
   always_ff @(posedge clk) begin
     pass_bucket <= bucket[pass_port[2]];
-    if (debit_valid && debit_port == pass_port[2])
+    if (debit_valid && debit_at_pass[2])
       pass_debit <= debit_credits;
     else
       pass_debit <= '0;
@@ -111,28 +113,34 @@ module ecb_pacer (
   assign burst = rate_rd_data[35:16];
   assign unused_rate = rate_rd_data[63:36];
 
-  always_ff @(posedge clk) begin
-    rate_bucket <= pass_bucket;
-    rate_sum <= pass_bucket + 20'(increment);
-    rate_over <= 22'(pass_bucket) + 22'(increment) - 22'(burst);
-    rate_under <= 21'(pass_bucket) - 21'(burst);
-    rate_burst <= burst;
-    if (debit_valid && debit_port == pass_port[3])
-      rate_debit <= 7'(pass_debit) + 7'(debit_credits);
+  // The debits known by now are taken off here, so that stage 4 folds in
+  // only the debit of the word in cycle 6. The compares stay exact: none of
+  // the 22-bit values can overflow.
+  always_comb begin
+    if (debit_valid && debit_at_pass[3])
+      rate_debit = 7'(pass_debit) + 7'(debit_credits);
     else
-      rate_debit <= 7'(pass_debit);
+      rate_debit = 7'(pass_debit);
+  end
+
+  always_ff @(posedge clk) begin
+    rate_bucket <= pass_bucket - {5'd0, rate_debit, 8'd0};
+    rate_sum <= pass_bucket + 20'(increment) - {5'd0, rate_debit, 8'd0};
+    rate_over <= 22'(pass_bucket) + 22'(increment) - 22'(burst) - {7'd0, rate_debit, 8'd0};
+    rate_under <= 22'(pass_bucket) - 22'(burst) - {7'd0, rate_debit, 8'd0};
+    rate_burst <= burst;
   end
 
   // pass stage 4: max(B - debit, min(burst, B - debit + increment))
   always_comb begin
-    if (debit_valid && debit_port == pass_port[4])
-      rate_debit_all = rate_debit + 7'(debit_credits);
+    if (debit_valid && debit_at_pass[4])
+      rate_debit_last = debit_credits;
     else
-      rate_debit_all = rate_debit;
-    if ($signed(rate_over) <= $signed({7'd0, rate_debit_all, 8'd0}))
-      rate_result = rate_sum - {5'd0, rate_debit_all, 8'd0};
-    else if ($signed(rate_under) >= $signed({6'd0, rate_debit_all, 8'd0}))
-      rate_result = rate_bucket - {5'd0, rate_debit_all, 8'd0};
+      rate_debit_last = '0;
+    if ($signed(rate_over) <= $signed({8'd0, rate_debit_last, 8'd0}))
+      rate_result = rate_sum - {6'd0, rate_debit_last, 8'd0};
+    else if ($signed(rate_under) >= $signed({8'd0, rate_debit_last, 8'd0}))
+      rate_result = rate_bucket - {6'd0, rate_debit_last, 8'd0};
     else
       rate_result = rate_burst;
   end
@@ -143,8 +151,19 @@ module ecb_pacer (
   // them on their port, so each bucket has one writer per edge, and not at
   // the edge at which the bucket of their port is sampled for the allowance
   // (the port of the word in cycle 3 is this one or the next).
+  (* keep *)
   always_ff @(posedge clk) begin
     debit_next_port <= bucket_port;
+  end
+
+  // The debit port is compared a cycle ahead, as the port of the word in
+  // cycle 5. The pacer's copy of that port is kept apart in synthesis.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int k = 2; k <= 4; k++) begin
+      debit_at_pass[k] <= debit_next_port == pass_port[k-1];
+    end
+    debit_repeat <= debit_next_port == bucket_port;
   end
 
   assign ret_ready = ret_port != pass_port[1]
@@ -161,7 +180,7 @@ module ecb_pacer (
   always_ff @(posedge clk) begin
     if (rate_write && pass_port[4] == debit_next_port)
       debit_high <= rate_result[19:8];
-    else if (debit_write && debit_port == debit_next_port)
+    else if (debit_write && debit_repeat)
       debit_high <= debit_result;
     else
       debit_high <= sample_high;
@@ -169,7 +188,7 @@ module ecb_pacer (
     debit_member <= 8'd1 << debit_next_port[2:0];
   end
 
-  assign debit_write = debit_valid && !(rate_write && debit_port == pass_port[4]);
+  assign debit_write = debit_valid && !(rate_write && debit_at_pass[4]);
   assign debit_result = debit_high - 12'(debit_credits);
   assign debit_member_write = debit_member & {8{debit_write}};
 

@@ -1,5 +1,6 @@
 module ecb_window #(
-  parameter int HIST_DEPTH = 32
+  parameter int HIST_DEPTH = 32,
+  localparam int GROUPS = (3 * HIST_DEPTH + 7) / 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -8,8 +9,9 @@ module ecb_window #(
   input  logic        rpt_valid,
   output logic        rpt_ready,
   input  logic [1:0]  rpt_die,
+  input  logic [2*GROUPS-1:0] rpt_die_copies,
   input  logic [6:0]  rpt_word,
-  input  logic [7:0]  rpt_seen,
+  input  logic [8*GROUPS-1:0] rpt_seen_copies,
   input  logic [63:0] rpt_depth,
 
   input  logic        slot_open,
@@ -21,7 +23,10 @@ module ecb_window #(
   input  logic [15:0] gnt_count,
   input  logic [3:1]  gnt_push,
   output logic [23:0] gnt_seq,
-  output logic [3:1]  window_room,
+  output logic        room_one,
+  output logic        room_two,
+  output logic [3:1]  die_room_one,
+  output logic [3:1]  die_room_two,
   output logic [7:0]  window_used,
 
   output logic [3:1]  ovw_next,
@@ -33,7 +38,6 @@ module ecb_window #(
   localparam int ENTRIES = 3 * HIST_DEPTH;
   localparam int DIE_LIMIT = 2 * HIST_DEPTH;
   localparam int GROUP = 8;
-  localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
 
   logic [6:0]  entry_word [ENTRIES];
   logic [7:0]  entry_die [ENTRIES];
@@ -43,8 +47,6 @@ module ecb_window #(
   logic        entry_clk [ENTRIES];
 
   logic [ENTRIES-1:0] free;
-  logic [ENTRIES-1:0] remaining;
-  logic [ENTRIES-1:0] below;
   logic [ENTRIES-1:0] target;
   logic [ENTRIES-1:0] insert;
   logic               inserting;
@@ -56,6 +58,7 @@ module ecb_window #(
   logic [6:0]         slot_distance;
   logic               start;
   logic [3:1]         report_die;
+  logic [3*GROUPS-1:0] group_report_die;
   logic [ENTRIES-1:0] newer;
   logic [ENTRIES-1:0] match;
 
@@ -66,7 +69,7 @@ module ecb_window #(
   logic [63:0]        search_depth;
   logic               search_same;
   logic [15:0]        search_inserted;
-  logic [1:0]         group_die [GROUPS];
+  logic [2*GROUPS-1:0] group_die;
   logic [3:1]         search_step;
 
   logic               group_clk;
@@ -80,10 +83,6 @@ module ecb_window #(
   logic [7:0]  die_total [1:3];
   logic [3:1]  pushed7;
   logic [3:1]  pushed8;
-  logic        room_one;
-  logic        room_two;
-  logic [3:1]  die_one;
-  logic [3:1]  die_two;
 
   // insert into the lowest free entry
   always_comb begin
@@ -95,25 +94,31 @@ module ecb_window #(
   // The target is chosen a cycle ahead among the entries that stay free. An
   // entry retired at the same edge is left for later, so the target is always
   // free when it is used; room in cycle 5 guarantees that one exists.
-  assign inserting = |gnt_push;
-  assign insert = target & {ENTRIES{inserting}};
-  assign remaining = free & ~insert;
-
-  always_comb begin
-    below = remaining << 1;
+  // Both choices, with and without the target taken at this edge, are
+  // searched in parallel, so the push flags only select between them.
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] below;
+    below = bits << 1;
     for (int step = 1; step < ENTRIES; step = step * 2) begin
       below = below | (below << step);
     end
-  end
+    return bits & ~below;
+  endfunction
+
+  assign inserting = |gnt_push;
+  assign insert = target & {ENTRIES{inserting}};
 
   always_ff @(posedge clk) begin
     if (rst)
       target <= '0;
+    else if (inserting)
+      target <= lowest(free & ~target);
     else
-      target <= remaining & ~below;
+      target <= lowest(free);
   end
 
   // word of the grant in cycle 6, a copy for the entries and the search
+  (* keep *)
   always_ff @(posedge clk) begin
     insert_word <= gnt_word_next;
   end
@@ -142,6 +147,9 @@ module ecb_window #(
   always_comb begin
     for (int d = 1; d <= 3; d++) begin
       report_die[d] = rpt_die == 2'(d);
+      for (int g = 0; g < GROUPS; g++) begin
+        group_report_die[3*g+d-1] = rpt_die_copies[2*g +: 2] == 2'(d);
+      end
     end
   end
 
@@ -152,14 +160,14 @@ module ecb_window #(
     for (int e = 0; e < ENTRIES; e++) begin
       logic [7:0] seq;
       logic [7:0] ahead;
-      case (rpt_die)
+      case (rpt_die_copies[2*(e/GROUP) +: 2])
         2'd2:    seq = entry_seq[e][15:8];
         2'd3:    seq = entry_seq[e][23:16];
         default: seq = entry_seq[e][7:0];
       endcase
-      ahead = seq - rpt_seen;
+      ahead = seq - rpt_seen_copies[8*(e/GROUP) +: 8];
       newer[e] = ahead != 8'd0 && !ahead[7];
-      match[e] = |(entry_pending[e] & report_die) && newer[e] && entry_word[e] == rpt_word;
+      match[e] = |(entry_pending[e] & group_report_die[3*(e/GROUP) +: 3]) && newer[e] && entry_word[e] == rpt_word;
     end
   end
 
@@ -191,7 +199,7 @@ module ecb_window #(
       else if (insert[e])
         pending <= gnt_push;
       else if (start && !newer[e])
-        pending <= pending & ~report_die;
+        pending <= pending & ~group_report_die[3*(e/GROUP) +: 3];
     end
 
     assign entry_word[e] = word;
@@ -209,6 +217,7 @@ module ecb_window #(
     .gclk(report_clk)
   );
 
+  (* keep *)
   always_ff @(posedge report_clk) begin
     search_match <= match;
     search_die <= rpt_die;
@@ -223,7 +232,7 @@ module ecb_window #(
     end
     // one copy of the die per group of entries, for the sums
     for (int g = 0; g < GROUPS; g++) begin
-      group_die[g] <= rpt_die;
+      group_die[2*g +: 2] <= rpt_die;
     end
   end
 
@@ -249,7 +258,7 @@ module ecb_window #(
         sum = '0;
         for (int k = 0; k < GROUP; k++) begin
           if (g * GROUP + k < ENTRIES) begin
-            if (search_match[g*GROUP+k] && entry_die[g*GROUP+k][2*c +: 2] == group_die[g])
+            if (search_match[g*GROUP+k] && entry_die[g*GROUP+k][2*c +: 2] == group_die[2*g +: 2])
               sum = sum + 7'(entry_count[g*GROUP+k][4*c +: 4]);
           end
         end
@@ -349,15 +358,16 @@ module ecb_window #(
     return sum;
   endfunction
 
-  // room after the word in cycle 6, registered for the word in cycle 5
+  // Room for one or two more words, registered for the word in cycle 5. The
+  // allocator chooses between them by the grant of the word in cycle 6.
   always_ff @(posedge clk) begin
     if (rst) begin
       pushed7 <= 3'b000;
       pushed8 <= 3'b000;
       room_one <= 1'b0;
       room_two <= 1'b0;
-      die_one <= 3'b000;
-      die_two <= 3'b000;
+      die_room_one <= 3'b000;
+      die_room_two <= 3'b000;
     end else begin
       logic [7:0] bound;
       pushed7 <= gnt_push;
@@ -367,15 +377,9 @@ module ecb_window #(
       room_two <= bound <= 8'(ENTRIES - 2);
       for (int d = 1; d <= 3; d++) begin
         bound = die_total[d] + 8'(gnt_push[d]) + 8'(pushed7[d]) + 8'(pushed8[d]);
-        die_one[d] <= bound <= 8'(DIE_LIMIT - 1);
-        die_two[d] <= bound <= 8'(DIE_LIMIT - 2);
+        die_room_one[d] <= bound <= 8'(DIE_LIMIT - 1);
+        die_room_two[d] <= bound <= 8'(DIE_LIMIT - 2);
       end
-    end
-  end
-
-  always_comb begin
-    for (int d = 1; d <= 3; d++) begin
-      window_room[d] = (inserting ? room_two : room_one) && (gnt_push[d] ? die_two[d] : die_one[d]);
     end
   end
 
