@@ -16,13 +16,14 @@ ORFS = taskset -c 0-$(shell echo $$(($(NUM_CORES) - 1))) \
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/flow.sdc flow/synth.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
-CTS_INPUTS = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/flow.sdc
+CTS_INPUTS = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/tree_constraints.tcl \
+	flow/hold_repair.tcl constraints/flow.sdc
 ROUTE_INPUTS = flow/config.mk
 FINAL_INPUTS = flow/config.mk flow/final_report.tcl
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage
 # before it, has changed, or when its database is missing.
-# $(call stage,NAME,PREVIOUS,INPUTS,DATABASE,ORFS STEPS)
+# $(call stage,NAME,PREVIOUS,INPUTS,DATABASE,COMMAND)
 define stage
 	@mkdir -p $(STAMPS)
 	@hash=$$( (echo "$(DONT_USE)"; sha256sum $(if $(2),$(STAMPS)/$(2)) $(3)) | sha256sum | cut -c1-16); \
@@ -30,7 +31,7 @@ define stage
 		echo "$(1): up to date"; \
 	else \
 		rm -f $(STAMPS)/$(1) && \
-		$(ORFS) $(5) && \
+		$(5) && \
 		echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
@@ -40,22 +41,25 @@ endef
 all: place
 
 synth:
-	$(call stage,synth,,$(SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call stage,synth,,$(SYNTH_INPUTS),1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
-	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan)
+	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,do-place)
+	$(call stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,$(ORFS) do-place)
+
+# hold repair after the tree runs with the fast corner alone
+HOLD_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast
 
 cts: place
-	$(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts)
+	$(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,$(ORFS) do-cts && $(HOLD_REPAIR))
 
 route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS),5_route.odb,do-route)
+	$(call stage,route,cts,$(ROUTE_INPUTS),5_route.odb,$(ORFS) do-route)
 
 final: route
-	$(call stage,final,route,$(FINAL_INPUTS),6_final.gds,do-finish do-gds)
+	$(call stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

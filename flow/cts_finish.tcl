@@ -49,30 +49,13 @@ foreach {iterm root} $::macro_clock_pins {
   $iterm connect $leaf
 }
 
-# port budgets count from the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# In shift the divided trees take clk_core through the bypass and are clocked early. A
-# hold-only copy of clk_core at each multiplexer output lets repair see those paths; the
-# copies never meet the functional divided clocks and have no setup check.
-set half_root [get_pins u_clocks?u_half_mux?u_mux/Y]
-set qtr_root [get_pins u_clocks?u_qtr_mux?u_mux/Y]
-create_generated_clock -name clk_half_shift -add -master_clock clk_core \
-  -source [get_ports clk_core] -combinational $half_root
-create_generated_clock -name clk_qtr_shift -add -master_clock clk_core \
-  -source [get_ports clk_core] -combinational $qtr_root
-set_propagated_clock [get_clocks {clk_half_shift clk_qtr_shift}]
-set_clock_uncertainty -hold 8 [get_clocks {clk_half_shift clk_qtr_shift}]
-set_clock_groups -physically_exclusive \
-  -group [get_clocks {clk_half clk_qtr sh_clk}] -group [get_clocks {clk_half_shift clk_qtr_shift}]
-set_false_path -setup -from [get_clocks {clk_half_shift clk_qtr_shift}]
-set_false_path -setup -to [get_clocks {clk_half_shift clk_qtr_shift}]
-
+source $::env(FLOW_DIR)/tree_constraints.tcl
 estimate_parasitics -placement
+
+# hold is repaired in a session of its own with the fast corner alone: with both corners
+# loaded, a divided clock takes the slow corner's latency up to its divider at the fast
+# corner too, and repair chased 400 ps of hold that no single corner has
 repair_timing_helper -setup
-repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 global_connect

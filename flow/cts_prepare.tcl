@@ -1,9 +1,8 @@
 # clock wires on M5: the platform's estimate is 51 ohm/um, M5 has 19
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the register files' clock pins a tree of their own, clocked
-# well ahead of the flops around them. Their pins leave the clock nets for the build and
-# are joined afterwards to the tree leaf of the nearest flop on the same clock.
+# the tree builder would give the register files' clock pins a tree of their own, clocked
+# well ahead of the flops around them; they are joined to the register tree afterwards
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -15,12 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
   }
 }
-puts "clock pins of [expr {[llength $::macro_clock_pins] / 2}] register files held off the tree"
+puts "clock pins of [expr {[llength $::macro_clock_pins] / 4}] register files held off the tree"
 
-# Port buffering put a buffer between clk_half and the sh_clk port, and the tree builder
-# skips a clock net that already has a buffer, so clk_half would get no tree. The port
-# goes back onto the clock net and the buffer is removed. Two clocks on one net stop the
-# tree builder (CTS-0114), so sh_clk is created again with the constraints after the tree.
+# the tree builder skips a clock net that already has a buffer (CTS-0105), so the port
+# buffer on sh_clk would leave clk_half without a tree; two clocks on one net stop it
+# (CTS-0114), so sh_clk comes back with the constraints after the tree
 delete_generated_clock [get_clocks sh_clk]
 set port [[ord::get_db_block] findBTerm sh_clk]
 set port_net [$port getNet]

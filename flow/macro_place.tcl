@@ -1,7 +1,5 @@
-# The eight register files stand in one row north of the centre line, in two groups of
-# four on either side of the allocator. Every macro has its pins on its west edge, so the
-# west group is mirrored to face east and the east group faces west, toward the middle.
-# Each macro keeps a channel on its pin side for its address, data and capture registers.
+# every macro has its pins on its west edge, so the west group is mirrored to face the
+# allocator; each macro keeps a channel on its pin side for its registers
 
 set channel_width 8.1
 set north_share [expr {13.0 / 37.0}]

@@ -1,7 +1,3 @@
-# Nine scan chains, stitched by location after the first global placement. Chains 0 to 7
-# take the clk_core, clk_half and clk_qtr flops and chain 8 the clk_ring flops, so no chain
-# crosses the asynchronous boundary. SDFH has only QN, so every hop inverts.
-
 set chain_count 8
 set strip_width 5.0
 
@@ -152,8 +148,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 lappend chains $ring
 
-# wire SI from the previous flop's QN; scan_in to the first flop, the last flop's QN to scan_out
-proc port_net {block name} {
+# SI from the previous flop's QN, so every hop inverts; chain 8 holds the clk_ring flops
+proc find_port {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "scan stitch: no port $name"
@@ -163,7 +159,7 @@ proc port_net {block name} {
 
 set index 0
 foreach chain $chains {
-  set bterm [port_net $block "scan_in\[$index\]"]
+  set bterm [find_port $block "scan_in\[$index\]"]
   set previous [$bterm getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in\[$index\]"]
@@ -183,7 +179,7 @@ foreach chain $chains {
     }
   }
 
-  set bterm [port_net $block "scan_out\[$index\]"]
+  set bterm [find_port $block "scan_out\[$index\]"]
   set tied [$bterm getNet]
   $bterm disconnect
   $bterm connect $previous
@@ -205,9 +201,8 @@ foreach chain $chains {
   incr index
 }
 
-# Scan enable tree. scan_en reaches every SE pin, about 17,000 of them, and buffering for
-# slew alone strings them on one long chain of buffers. Two levels of buffers, each
-# serving a compact run of the serpentine order, keep its depth to three cells.
+# scan enable tree: buffering for slew alone strings the 15,000 SE pins on one chain of
+# buffers 40 deep, so two levels of buffers each serve a compact run of the serpentine
 proc add_buffer {block master name loads} {
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block $name]

@@ -1,6 +1,5 @@
-# Every flop becomes a scan flop of the same drive and Vt. SDFH has two pins more than
-# DFFHQN, so odb cannot swap the master in place: each flop is recreated under its own
-# name with its nets. SE goes to scan_en now; SI is wired by the stitch after placement.
+# SDFH has two pins more than DFFHQN, so odb cannot swap the master in place: each flop
+# is recreated under its own name with its nets. SI is wired by the stitch after placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

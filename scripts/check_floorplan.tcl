@@ -1,6 +1,5 @@
-# Holds the floorplan and the placed design to the floorplan and scan targets. Run through
-# ORFS ('make check-floorplan'), which sets the flow's variables; PLACED_DB and
-# FLOORPLAN_DB name the databases, by default the flow's own.
+# run through ORFS (make check-floorplan), which sets the flow's variables; PLACED_DB and
+# FLOORPLAN_DB name other databases
 
 set utilization_target 52.0
 set utilization_tolerance 1.5

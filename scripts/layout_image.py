@@ -1,5 +1,4 @@
 # LAYOUT_DB=... LAYOUT_IMAGE=... openroad -python -exit scripts/layout_image.py
-# A small PNG of the placement: macros, flops, other cells and pins, from the database.
 import os
 import struct
 import zlib

@@ -1,6 +1,4 @@
-# Setup and hold of a placed or routed database at both corners, with the flow's
-# constraints and placement parasitics. Run through ORFS ('make report-timing');
-# TIMING_DB names the database, by default the placed one.
+# run through ORFS (make report-timing); TIMING_DB names another database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if {[info exists ::env(TIMING_DB)] && $::env(TIMING_DB) ne ""} {
