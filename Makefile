@@ -3,12 +3,14 @@ BUILD = $(CURDIR)/build/flow
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD)/results/asap7/ecb/base
 NUM_CORES = 8
+# the cores the flow runs on; a second run beside CI takes another set (CPUS=7-14)
+CPUS = 0-$(shell echo $$(($(NUM_CORES) - 1)))
 
 # the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line;
 # DFFHQx4 has no scan twin and is kept out so that every flop maps to DFFHQN
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-ORFS = taskset -c 0-$(shell echo $$(($(NUM_CORES) - 1))) \
+ORFS = taskset -c $(CPUS) \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
@@ -18,7 +20,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/t
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 CTS_INPUTS = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/tree_constraints.tcl \
 	flow/hold_repair.tcl constraints/flow.sdc
-ROUTE_INPUTS = flow/config.mk
+ROUTE_INPUTS = flow/config.mk flow/route.mk flow/global_route_repair.tcl
 FINAL_INPUTS = flow/config.mk flow/final_report.tcl
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage
@@ -36,7 +38,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route final check-floorplan report-timing layout-image ci ci-flow function early model clean
+.PHONY: all synth floorplan place cts grt route final check-floorplan report-timing layout-image ci ci-flow function early model clean
 
 all: place
 
@@ -55,8 +57,12 @@ HOLD_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME
 cts: place
 	$(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,$(ORFS) do-cts && $(HOLD_REPAIR))
 
-route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS),5_route.odb,$(ORFS) do-route)
+# judged at global route before the detailed router is started
+grt: cts
+	$(call stage,grt,cts,$(ROUTE_INPUTS),5_1_grt.odb,$(ORFS) do-5_1_grt)
+
+route: grt
+	$(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)

@@ -46,6 +46,9 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# routing settings by step
+include $(FLOW_DIR)/route.mk
+
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 

@@ -1,0 +1,9 @@
+# global route: the tree stage repaired setup and hold with placement parasitics; setup is
+# repaired again in the hook with routing parasitics, hold is left to the ECO stage, which
+# runs the fast corner alone
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
