@@ -80,6 +80,8 @@ layout-image: place
 # synthesis through global placement, held to the floorplan and scan targets
 ci-flow: check-floorplan
 
+include scripts/sims.mk
+
 SIGNOFF = signoff run signoff/ecb.toml -j $(NUM_CORES)
 
 # lock, design.json, every testbench run on the RTL, and the mutants

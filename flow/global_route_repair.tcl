@@ -1,3 +1,16 @@
+# the scan stitch names each enable buffer's output net after the buffer, which is not
+# legal Verilog in the written netlist; those nets take a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
