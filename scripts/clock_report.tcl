@@ -1,5 +1,5 @@
-# run through ORFS with one corner loaded (make clock-report CORNER=slow); REPORT_DB names the
-# database and REPORT_SPEF its parasitics
+# run through ORFS with one corner loaded (make clock-report CORNER=slow). REPORT_DB names the
+# database and REPORT_SPEF its parasitics.
 
 set insertion_max {clk_core 350 clk_half 420 clk_qtr 420 sh_clk 420}
 set skew_max 80
@@ -56,14 +56,14 @@ proc parasitics {spef} {
 }
 parasitics $spef
 
-# the port budgets count from the built tree; a load set after the parasitics are read is
-# timed wrongly until they are read again
+# port budgets count from the built tree. A load set after the parasitics is timed wrongly
+# until they are read again, so they are read twice.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set source [parasitics $spef]
 
-# nominal arrivals: the derates belong to the slack, not to the tree
+# nominal arrivals, since the derates belong to the slack and not to the tree
 unset_timing_derate
 
 foreach name [concat $synchronous clk_ring sh_clk] {
@@ -72,8 +72,8 @@ foreach name [concat $synchronous clk_ring sh_clk] {
   }
 }
 
-# sinks: register clock pins and every register file pin that a clock reaches, each under the
-# clocks that reach it; all_registers -clock would put the divided registers under clk_core too
+# sinks are the register clock pins and every register file pin that a clock reaches, each
+# under its own clocks. all_registers -clock would put the divided registers under clk_core too.
 set falling [all_registers -clock_pins -fall_clock [all_clocks]]
 if {[llength $falling]} {
   fail "[llength $falling] registers take a falling clock edge, which this report does not measure"

@@ -1,5 +1,5 @@
-# run through ORFS with one corner loaded (make slack-table CORNER=slow MODE=func); REPORT_DB
-# names the database and REPORT_SPEF its parasitics
+# run through ORFS with one corner loaded (make slack-table CORNER=slow MODE=func). REPORT_DB
+# names the database and REPORT_SPEF its parasitics.
 
 set synchronous {clk_core clk_half clk_qtr}
 
@@ -58,15 +58,15 @@ proc parasitics {spef} {
 }
 parasitics $spef
 
-# the port budgets count from the built tree; a load set after the parasitics are read is
-# timed wrongly until they are read again
+# port budgets count from the built tree. A load set after the parasitics is timed wrongly
+# until they are read again, so they are read twice.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set source [parasitics $spef]
 
-# in shift the multiplexers pass clk_core to the divided trees; a copy of clk_core at each
-# multiplexer output, with the same uncertainty, names its tree in the table
+# in shift the multiplexers pass clk_core to the divided trees. A copy of clk_core at each
+# multiplexer output, with the same uncertainty, names its tree in the table.
 if {$mode eq "shift"} {
   # OpenSTA reads no uncertainty back, so clk_core's comes from the written constraints
   close [file tempfile written .sdc]

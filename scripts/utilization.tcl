@@ -1,4 +1,4 @@
-# run through ORFS (make utilization); REPORT_DB names the databases, placed and final
+# run through ORFS (make utilization), with the placed and final databases in REPORT_DB
 
 set plan_start 52.0
 set stages {1 synthesis 2 floorplan 3 placed 4 "clock tree" 5 routed 6 final}
@@ -24,8 +24,8 @@ if {![llength $databases]} {
   exit 1
 }
 
-# the plan counts cells, taps and macros over the core (52% at the floorplan); the free
-# area is the core less the macros, which is what the cells can fill
+# the plan counts cells, taps and macros over the core, 52% at the floorplan. The free area
+# is the core less the macros.
 set rows {}
 foreach db $databases {
   if {![file exists $db]} {

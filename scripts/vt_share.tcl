@@ -1,4 +1,4 @@
-# run through ORFS (make vt-share); REPORT_DB names the database
+# run through ORFS (make vt-share DB=...)
 
 set slvt_share_max 25.0
 
@@ -9,7 +9,7 @@ if {![file exists $db]} {
 }
 read_db $db
 
-# taps, fillers and decaps are left out; they are not logic and leak little or nothing
+# taps, fillers and decaps hold no logic and are left out
 set counts {SLVT 0 LVT 0 other 0}
 set physical 0
 set macros 0
