@@ -1,0 +1,56 @@
+# physical reports on a built database, one corner and one mode a session
+DB = $(RESULTS)/6_final.odb
+PLACED_DB = $(RESULTS)/3_place.odb
+CORNER = slow
+MODE = func
+# extracted parasitics, a CORNER.spef for each corner; without them the parasitics are estimated
+SPEF_DIR =
+
+REPORT_CORNERS = slow fast
+REPORT_MODES = func shift
+
+# ORFS takes CORNER from the command line over its own synthesis corner, so the report's
+# corner is kept off the command line of the flow's make
+MAKEOVERRIDES := $(filter-out CORNER=%,$(MAKEOVERRIDES))
+
+TIMING_REPORT = $(ORFS) CORNERS="$(CORNER)" REPORT_DB=$(DB) \
+	$(if $(SPEF_DIR),REPORT_SPEF=$(abspath $(SPEF_DIR))/$(CORNER).spef) run
+
+.PHONY: clock-report slack-table vt-share utilization reports
+
+# the divided clocks exist in func alone, so the clock report reads the func constraints
+clock-report:
+	$(TIMING_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CORNER)
+
+slack-table:
+	$(TIMING_REPORT) REPORT_MODE=$(MODE) RUN_SCRIPT=$(CURDIR)/scripts/slack_table.tcl \
+		RUN_LOG_NAME_STEM=slack_table_$(MODE)_$(CORNER)
+
+vt-share:
+	$(ORFS) REPORT_DB=$(DB) run RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share
+
+utilization:
+	$(ORFS) REPORT_DB="$(PLACED_DB) $(DB)" run \
+		RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization
+
+# every corner and mode, each report run and counted
+reports:
+	@passed=0; failed=0; \
+	report() { \
+		if $(MAKE) --no-print-directory "$$@"; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "report failed: $$*"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	}; \
+	for corner in $(REPORT_CORNERS); do \
+		report clock-report CORNER=$$corner; \
+		for mode in $(REPORT_MODES); do \
+			report slack-table CORNER=$$corner MODE=$$mode; \
+		done; \
+	done; \
+	report vt-share; \
+	report utilization; \
+	echo "$$passed reports passed, $$failed failed"; \
+	test $$failed -eq 0
