@@ -38,7 +38,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final check-floorplan report-timing layout-image ci ci-flow function early model clean
+.PHONY: all synth floorplan place cts grt route eco final check-floorplan report-timing layout-image ci ci-flow function early model clean
 
 all: place
 
@@ -62,10 +62,26 @@ grt: cts
 	$(call stage,grt,cts,$(ROUTE_INPUTS),5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,grt,$(ROUTE_INPUTS),5_route_drt.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		&& cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 
-final: route
-	$(call stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)
+# ECO rounds on the routed database, each in a session with one corner: setup at the slow
+# corner, then hold at the fast corner in func and in shift; the last writes 5_route.odb
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_INPUTS = flow/config.mk flow/eco.tcl constraints/flow.sdc
+
+eco: route
+	$(call stage,eco,route,$(ECO_INPUTS),5_eco_shift_hold.odb, \
+		$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_setup CORNERS=slow ECO_MODE=func ECO_CHECK=setup \
+			ECO_INPUT=$(RESULTS)/5_route_drt.odb ECO_OUTPUT=$(RESULTS)/5_eco_func_setup.odb \
+		&& $(ECO) RUN_LOG_NAME_STEM=5_5_eco_func_hold CORNERS=fast ECO_MODE=func ECO_CHECK=hold \
+			ECO_INPUT=$(RESULTS)/5_eco_func_setup.odb ECO_OUTPUT=$(RESULTS)/5_eco_func_hold.odb \
+		&& $(ECO) RUN_LOG_NAME_STEM=5_6_eco_shift_hold CORNERS=fast ECO_MODE=shift ECO_CHECK=hold \
+			ECO_INPUT=$(RESULTS)/5_eco_func_hold.odb ECO_OUTPUT=$(RESULTS)/5_eco_shift_hold.odb \
+		&& cp $(RESULTS)/5_eco_shift_hold.odb $(RESULTS)/5_route.odb)
+
+final: eco
+	$(call stage,final,eco,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -81,6 +97,7 @@ layout-image: place
 ci-flow: check-floorplan
 
 include scripts/sims.mk
+include scripts/reports.mk
 
 SIGNOFF = signoff run signoff/ecb.toml -j $(NUM_CORES)
 
