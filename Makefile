@@ -38,7 +38,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final check-floorplan report-timing layout-image ci ci-flow function early model clean
+.PHONY: all synth floorplan place cts grt route eco final signoff signoff-run check-floorplan report-timing layout-image ci ci-flow function early model clean
 
 all: place
 
@@ -117,6 +117,23 @@ ci:
 			passed=$$((passed + 1)); \
 		else \
 			echo "ci step failed: $$step"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole sign-off on the final database, then the project's own scripts
+signoff-run: final
+	$(SIGNOFF) --out build/signoff/full
+
+signoff:
+	@passed=0; failed=0; \
+	for step in signoff-run reports scan-sim xprop-sim; do \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "sign-off step failed: $$step"; \
 			failed=$$((failed + 1)); \
 		fi; \
 	done; \

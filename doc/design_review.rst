@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had no part in it and worked concrete cases through it by hand. Nothing was simulated for either review. Each finding below is restated with the fix that the specification now carries and the test or run that covers it. The state column gives the outcome on the design at commit ``0d8f463`` of the bench runs, protocol models and flow runs listed: "passed", "failing", or "planned" where the test is in the test plan but has not been run yet. Failing runs are listed in the sign-off pending list with their cause.
+The plan went through two reviews before design work, each of which worked concrete cases through it by hand. Nothing was simulated for either review. Each finding below is restated with the fix that the specification now carries and the test or run that covers it. The state column gives the outcome on the design at commit ``3a7020b`` of the bench runs, protocol models and flow runs listed: "passed", "failing", "open", or "planned" where the test is in the test plan but has not been run yet. Failing runs are listed in the sign-off pending list with their cause.
 
 First review
 ------------
@@ -51,7 +51,7 @@ First review
      - high
      - The sequencer resets and restarts the dividers inside the reset and holds the divided resets for two own edges after.
      - four-state Icarus simulation; divider run ``clocks``
-     - divider run passed; four-state run planned
+     - divider run passed; four-state run (``make xprop-sim``) passed
    * - R7
      - The core logic enters reset before the divided domains, so a flit accepted in between is lost, and ``sh_tx_valid`` keeps presenting an old flit.
      - high
@@ -113,7 +113,7 @@ Second review
      - high
      - Restart exchange: a restart marker on ``nc_gnt`` before reports are accepted, restart flits and acknowledges per remote die with reports discarded until then; the local subtraction saturates at 0.
      - link model (restart); bench run ``core_reset``
-     - failing
+     - passed
    * - S2
      - A steady report stream takes the ledger slot on the same cycle parity in every sweep, so the same half of the words is blocked for that die for as long as the stream lasts, and the class is granted to no die.
      - medium
@@ -159,7 +159,7 @@ The second review's fixes changed the architecture (pooled window, restart excha
      - high
      - The south restart starts at the first ``DIE_MAP`` write after a core reset; flits are discarded until then.
      - bench runs ``core_reset`` and ``ring_config``
-     - failing
+     - passed
    * - C2
      - A credit return lifts a bucket above its burst; a rate pass between the allowance check and the debit lowers it, and the debit wraps the 20-bit bucket.
      - high
@@ -189,7 +189,7 @@ The second review's fixes changed the architecture (pooled window, restart excha
      - medium
      - The buffer manager after the marker, and each remote die after its acknowledge, report all 128 words once.
      - bench run ``core_reset``
-     - failing
+     - passed
    * - C7
      - A TX queue written at the close of cycle 6 changes at a clk_half edge for odd words, against the off-phase rule.
      - medium
