@@ -14,9 +14,8 @@ package ecb_model_pkg;
   localparam int SEARCH_EARLY = 2;
   localparam int RESTART_VISIBLE = 8;
 
-  // pooled window of 3 * HIST_DEPTH entries, HIST_DEPTH 24 to 48
-  localparam int WINDOW_LOW = 72;
-  localparam int WINDOW_HIGH = 144;
+  // pooled window of 3 * HIST_DEPTH entries at the chosen HIST_DEPTH of 24
+  localparam int WINDOW = 72;
 
   localparam int BUCKET_MAX = 20'hfffff;
   localparam int MAX_CANDIDATES = 256;
@@ -1209,18 +1208,18 @@ package ecb_model_pkg;
         occupancy = tx_occupancy(d, t, x) + prev_d + previous_grant_to(t, d, 2);
         if (occupancy + 1 > 7)
           other_maybe = 1;
-        if (window_high + prev_remote + 1 > WINDOW_LOW)
+        if (window_high + prev_remote + 1 > WINDOW)
           other_maybe = 1;
-        if (die_high[d] + prev_d >= 2 * WINDOW_LOW / 3)
+        if (die_high[d] + prev_d >= 2 * WINDOW / 3)
           other_maybe = 1;
-        cap_off = window_low + prev_remote + 1 > WINDOW_HIGH || die_low[d] + prev_d >= 2 * WINDOW_HIGH / 3;
+        cap_off = window_low + prev_remote + 1 > WINDOW || die_low[d] + prev_d >= 2 * WINDOW / 3;
         slot_index[d] = -1;
         if ((w & 1) == (k & 1))
           slot_index[d] = slot_report(d, t + 8, w);
         can_on[d] = !ack_off && !cap_off;
         can_off[d] = ack_off || cap_off || other_maybe || slot_index[d] >= 0;
         slot_only[d] = !ack_off && !cap_off && !other_maybe && slot_index[d] >= 0;
-        if (other_maybe && (window_high + prev_remote + 1 > WINDOW_LOW || die_high[d] + prev_d >= 2 * WINDOW_LOW / 3))
+        if (other_maybe && (window_high + prev_remote + 1 > WINDOW || die_high[d] + prev_d >= 2 * WINDOW / 3))
           window_maybe[d] = 1;
         else
           window_maybe[d] = 0;
@@ -1382,7 +1381,7 @@ package ecb_model_pkg;
           item.restart = 0;
           item.t = t;
           item.wedge = t + 7 + (w & 1);
-          item.sure = t + 13 - ((w & 1) ^ 1);
+          item.sure = item.wedge + 1;
           item.ledge = v.remote_load[d];
           item.seq = v.remote_seq[d];
           tx[d].push_back(item);

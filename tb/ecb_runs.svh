@@ -632,7 +632,62 @@
       deep_remote(d, 0, 511, 1, 0);
       rd_steady[d] = 0;
     end
+
+    // each remote die alone up to its own cap, then dies 1 and 2 up to the whole window,
+    // the other dies kept out by a weight of 0
+    for (int d = 1; d < 4; d++) begin
+      deep_remote(d, 0, 503, 1, 3000);
+      rd_period[d] = 4;
+      rd_steady[d] = 1;
+    end
+    for (int d = 1; d < 4; d++)
+      window_cap(3'b001 << (d - 1), 48);
+    window_cap(3'b011, 72);
+    set_enables('0);
+    write_ok(ADDR_WEIGHTS, 32'h1111);
+    set_enables('1);
+
+    // Every die deep on every queue, so that the credits in flight decide each winner, and
+    // only every ninth port enabled. The dies apply their grants late, so that each word has
+    // several entries in the window and most reports of it find some of them.
+    begin
+      bit [63:0] mask;
+      for (int p = 0; p < 64; p++)
+        mask[p] = p % 9 == 0;
+      set_enables(mask);
+    end
+    for (int d = 1; d < 4; d++) begin
+      rd_period[d] = 6;
+      rd_steady[d] = 0;
+    end
+    tx_delay = 600;
+    cycles(2400);
+    $display("mixed owners: window entries up to %0d", model.window_used_max);
+    tx_delay = 0;
+    clear_demand();
+    for (int d = 1; d < 4; d++)
+      deep_remote(d, 0, 511, 1, 0);
     finish_run();
+  endtask
+
+  // Reports of the dies in the mask are held back after a while, so that the entries in
+  // use are known exactly and the dies must stop at the cap given.
+  task automatic window_cap(bit [3:1] dies, int cap);
+    logic [31:0] value;
+    set_enables('0);
+    write_ok(ADDR_WEIGHTS, {16'h0, 3'b0, dies[3], 3'b0, dies[2], 3'b0, dies[1], 4'h1});
+    set_enables('1);
+    cycles(500);
+    for (int d = 1; d < 4; d++)
+      if (dies[d])
+        rd_gen[d] = 0;
+    cycles(300);
+    read_value(ADDR_STATUS, value);
+    $display("dies %b with reports held back: STATUS window entries %0d", dies, value[15:8]);
+    if (value[15:8] != cap)
+      fail($sformatf("window entries %0d with reports held back, expected the cap of %0d", value[15:8], cap));
+    for (int d = 1; d < 4; d++)
+      rd_gen[d] = 1;
   endtask
 
   task automatic run_ledger();
@@ -670,27 +725,54 @@
     read_value(ADDR_HWM, value);
     $display("report queue high-water mark %0d with a report in every flit", value[2:0]);
 
-    // a report of one word landing around its visit
+    // A report of one word landing around its visit, words 40, 56 and 72 for dies 1, 2 and 3.
+    // Each offset is tried in two sweeps running, so that the word's report slots are open
+    // in one of them.
     deep_remote(1, 0, 511, 1, 0);
     cycles(300);
-    rd_gen[1] = 0;
-    rd_steady[1] = 0;
-    w = 40;
-    for (int c = 0; c < 4; c++)
-      rd_backlog[1][4 * w + c] = 2 + c;
-    for (int k = 0; k < 28; k++) begin
+    for (int d = 1; d < 4; d++) begin
+      rd_gen[d] = 0;
+      rd_steady[d] = 0;
+      for (int c = 0; c < 4; c++)
+        rd_backlog[d][4 * (24 + 16 * d) + c] = 2 + c;
+    end
+    for (int k = 0; k < 56; k++) begin
       int t;
       int offset;
-      offset = -14 + k;
-      t = next_visit(w, cyc + LINK + 30);
-      wait_until(t + offset - LINK - 2);
-      for (int c = 0; c < 4; c++)
-        rd_backlog[1][4 * w + c] += (k + 3 * c) % 5;
-      rx_push(cyc + LINK, data_flit(1, w));
-      wait_until(t + 20);
+      offset = -14 + k / 2;
+      t = next_visit(40, cyc + LINK + 30);
+      for (int d = 1; d < 4; d++) begin
+        w = 24 + 16 * d;
+        wait_until(t + 16 * (d - 1) + offset - LINK - 2);
+        for (int c = 0; c < 4; c++)
+          rd_backlog[d][4 * w + c] += (k / 2 + 3 * c + d - 1) % 5;
+        rx_push(cyc + LINK, data_flit(d, w));
+      end
+      wait_until(t + 52);
     end
-    rd_gen[1] = 1;
+    for (int d = 1; d < 4; d++)
+      rd_gen[d] = 1;
     read_value(ADDR_HWM, value);
+
+    // Depths over all 16 bits, the four dies of a class close together so that any bit of
+    // any table can change the winner. A quarter of the classes are shallow for the counts.
+    for (int q = 0; q < 504; q++) begin
+      int base;
+      base = rnd(4) == 0 ? -1 : rnd(1 << (5 + rnd(12)));
+      for (int d = 0; d < 4; d++) begin
+        int depth;
+        depth = base < 0 ? rnd(11) : min2(65535, base + rnd(256));
+        if (d == 0) begin
+          bm_backlog[q] = depth;
+          bm_dirty[q >> 2] = 1;
+        end else begin
+          deep_remote(d, q, q, 1, depth);
+        end
+      end
+    end
+    for (int d = 1; d < 4; d++)
+      rd_period[d] = 4;
+    cycles(2200);
     finish_run();
   endtask
 
@@ -765,6 +847,7 @@
   task automatic run_bucket();
     int first;
     int start_bytes;
+    int drain_start;
     boot(24, 5);
     restart_south(32'h39);
     set_rates(10, 10, 300, 300);
@@ -772,8 +855,9 @@
     set_rates(12, 12, 889, 4096);
     set_rates(13, 13, 256, 512);
     set_rates(14, 14, 65535, 20'hfffff);
+    set_rates(35, 35, 17, 20'hfffff);
     set_rates(63, 63, 512, 2048);
-    set_enables(64'h8000_0000_0000_7c00);
+    set_enables(64'h8000_0008_0000_7c00);
     wait_acks();
     clear_demand();
     background();
@@ -801,6 +885,22 @@
     for (int q = 112; q < 116; q++)
       bm_backlog[q] = 3000;
     bm_dirty[28] = 1;
+    // Port 35 filled by credit returns alone until they saturate its bucket, so that the bucket
+    // holds a low byte from the increments when it saturates, then drained by deep queues.
+    for (int i = 0; i < 520; i++) begin
+      rd_return_port[2].push_back(35);
+      rd_return_count[2].push_back(8);
+    end
+    rd_period[2] = 2;
+    while (rd_return_port[2].size() > 0)
+      cycles(1);
+    cycles(100);
+    for (int q = 280; q < 288; q++)
+      bm_backlog[q] = 1000;
+    bm_dirty[70] = 1;
+    bm_dirty[71] = 1;
+    drain_start = model.granted_bytes[35];
+
     cycles(200);
     first = cyc;
     start_bytes = model.granted_bytes[12];
@@ -823,5 +923,11 @@
       if (model.granted_bytes[12] - start_bytes < supply - 4096 - 2048 || model.granted_bytes[12] - start_bytes > supply + 4096)
         fail("single-class grant rate does not follow the pacer");
     end
+    while (model.granted_bytes[35] - drain_start < 20'hfffff && cyc < first + 12000)
+      cycles(100);
+    cycles(600);
+    $display("port 35 drained %0d bytes from its saturated bucket", model.granted_bytes[35] - drain_start);
+    if (model.granted_bytes[35] - drain_start < 20'hfffff)
+      fail("port 35 did not drain its saturated bucket");
     finish_run();
   endtask

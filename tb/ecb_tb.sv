@@ -166,6 +166,7 @@ module ecb_tb;
   bit tx_pressure = 0;
   int gnt_hold = 0;
   int tx_hold = 0;
+  int tx_delay = 0;
   int pause_permille = 0;
   bit [63:0] pause_next = '0;
   int returned_bytes[64];
@@ -653,7 +654,7 @@ module ecb_tb;
 
     // the adapter and the remote dies
     if (tx_take) begin
-      link_tx_at.push_back(n + LINK);
+      link_tx_at.push_back(n + LINK + tx_delay);
       link_tx_flit.push_back(p_tf);
     end
     while (link_tx_at.size() > 0 && link_tx_at[0] <= n) begin
