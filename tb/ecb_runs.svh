@@ -662,11 +662,15 @@
     end
     tx_delay = 600;
     cycles(2400);
-    $display("mixed owners: window entries up to %0d", model.window_used_max);
     tx_delay = 0;
-    clear_demand();
-    for (int d = 1; d < 4; d++)
-      deep_remote(d, 0, 511, 1, 0);
+
+    // once every grant is applied and reported, the window is empty
+    set_enables(64'h1 << 63);
+    cycles(1200);
+    read_value(ADDR_STATUS, value);
+    $display("STATUS window entries %0d with every grant reported", value[15:8]);
+    if (value[15:8] != 0)
+      fail($sformatf("window entries %0d with every grant reported", value[15:8]));
     finish_run();
   endtask
 
@@ -885,6 +889,7 @@
     for (int q = 112; q < 116; q++)
       bm_backlog[q] = 3000;
     bm_dirty[28] = 1;
+
     // Port 35 filled by credit returns alone until they saturate its bucket, so that the bucket
     // holds a low byte from the increments when it saturates, then drained by deep queues.
     for (int i = 0; i < 520; i++) begin
