@@ -31,3 +31,13 @@ reason = "scan chains are stitched after synthesis; functional mode holds the te
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "ecb_clocks"
+text = ["else if (timer != 4'd15)"]
+reason = "the release at a timer of 9 clears rst and with it the timer, so the timer never reaches its limit of 15"
+
+[[coverage.exclude]]
+module = "ecb_ring"
+text = ["end else if (~ack_ring) begin"]
+reason = "the acknowledge falls within three clk_core cycles and two clk_ring cycles of the request, while a new packet needs at least six clk_ring cycles (three words out, three in, or a ring reset of four and three words in) to reach DECIDE, so DECIDE never finds it still high"

@@ -343,6 +343,31 @@
     read_value(ADDR_WEIGHTS, value);
     cycles(300);
 
+    // A core reset as the node raises its request, for a read and for a write. The reset is
+    // asserted while the last word of the packet is offered, so that the node still sees
+    // core_ready high and the core side never performs the access.
+    for (int i = 0; i < 2; i++) begin
+      fork
+        if (i == 0)
+          reg_read(ADDR_ID, value, status);
+        else
+          reg_write(ADDR_WEIGHTS, 32'h2222, status);
+        begin
+          do begin
+            @(negedge clk_ring);
+            #1;
+          end while (ring_words_in != 2);
+          core_reset(16);
+        end
+      join
+      $display("%s met by a core reset as its request rose: status %0d", i == 0 ? "read" : "write", status);
+      wait_start();
+      restart_south(32'h39);
+      set_enables(64'h8000_0000_0000_ffff);
+      wait_acks();
+      cycles(200);
+    end
+
     // ring accesses in core reset
     fork
       core_reset(20);
