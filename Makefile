@@ -18,8 +18,8 @@ ORFS = taskset -c $(CPUS) \
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/flow.sdc flow/synth.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
-CTS_INPUTS = flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/tree_constraints.tcl \
-	flow/hold_repair.tcl constraints/flow.sdc
+CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/tree_balance.tcl \
+	flow/tree_constraints.tcl flow/hold_repair.tcl constraints/flow.sdc
 ROUTE_INPUTS = flow/config.mk flow/route.mk flow/global_route_repair.tcl
 FINAL_INPUTS = flow/config.mk flow/final_report.tcl
 
@@ -51,8 +51,11 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,$(ORFS) do-place)
 
-# hold repair after the tree runs with the fast corner alone
-HOLD_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast
+# hold repair after the tree runs in one session a corner, the fast corner first
+HOLD_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold_fast \
+		CORNERS=fast HOLD_INPUT=4_1_cts.odb && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_3_hold_slow \
+		CORNERS=slow HOLD_INPUT=4_cts.odb
 
 cts: place
 	$(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,$(ORFS) do-cts && $(HOLD_REPAIR))
@@ -101,9 +104,9 @@ include scripts/reports.mk
 
 SIGNOFF = signoff run signoff/ecb.toml -j $(NUM_CORES)
 
-# lock, design.json, every testbench run on the RTL, and the mutants
+# lock, design.json, every testbench run on the RTL, the mutants and, from RTL freeze on, coverage
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # constraints and taps of the placed database, both modes
 early: place

@@ -46,7 +46,8 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# routing settings by step
+# clock tree and routing settings
+include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk
 
 # final report and GDS

@@ -1,60 +1,212 @@
 set block [ord::get_db_block]
+set tree_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+
+# a new buffer drives every input on the net
+proc drive_loads {net master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setSourceType TIMING
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
 
 # whether a clock net hangs from a root net through tree buffers alone
 proc on_tree {net root} {
   while {$net ne $root} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return 1
 }
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
-  }
-}
-
-# each register file clock pin joins the leaf of the nearest flop on its clock, so that it
-# is clocked with the registers around it
-foreach {iterm root} $::macro_clock_pins {
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+proc nearest_leaf {root x y} {
   set ranked {}
-  foreach flop $flops {
-    lassign [$flop getLocation] flop_x flop_y
-    lappend ranked [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop]
-  }
-  set leaf ""
-  foreach candidate [lsort -integer -index 0 $ranked] {
-    set net [[[lindex $candidate 1] findITerm CLK] getNet]
-    if {[on_tree $net $root]} {
-      set leaf $net
-      break
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] flop_x flop_y
+      lappend ranked [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $inst]
     }
   }
-  if {$leaf eq ""} {
-    error "clock pins: no flop on [$root getName] for [[$iterm getInst] getName]"
+  foreach candidate [lsort -integer -index 0 $ranked] {
+    set net [[[lindex $candidate 1] findITerm CLK] getNet]
+    if {$net ne "NULL" && [on_tree $net $root]} {
+      return $net
+    }
   }
-  $iterm connect $leaf
+  error "no flop on the tree of [$root getName] near $x $y"
 }
+
+proc mux_of {clock} {
+  set name [get_full_name [get_cells -of_objects [get_property [get_clocks $clock] sources]]]
+  return [[ord::get_db_block] findInst $name]
+}
+
+# buffers below a net in breadth-first order
+proc buffers_below {net} {
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+        set output [[$cell findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers $cell
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# tree builder's delay chains
+# They balance against arrivals that the tree builder cannot see behind the divided clocks,
+# and overshoot where one chain drives several gates, so they are taken out; the latency
+# is balanced by measurement further down.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "clock tree: $removed delay buffers of the tree builder removed"
+
+# root buffer at the clk_core pin, also clocking the dividers and the bypass inputs
+set core_net [[$block findBTerm clk_core] getNet]
+set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMax] - 1000}]
+set root_net [drive_loads $core_net $tree_buffer clkbuf_root_clk_core $root_x $root_y]
+foreach iterm $::divider_clock_pins {
+  $iterm connect $root_net
+}
+foreach cell $::divider_cells {
+  $cell setPlacementStatus PLACED
+}
+
+# a buffer beside each test multiplexer drives its divided tree
+# The divided registers are few and spread along the south band, and some of their leaves
+# had 180 ps of slew at the slow corner, so tree buffers with a long wire are upsized.
+set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+foreach clock {clk_half clk_qtr} {
+  set mux [mux_of $clock]
+  lassign [$mux getLocation] x y
+  set divided_root [drive_loads [[$mux findITerm Y] getNet] $tree_buffer clkbuf_root_$clock $x [expr {$y - 1000}]]
+  set upsized 0
+  foreach inst [buffers_below $divided_root] {
+    set box [[[$inst findITerm Y] getNet] getTermBBox]
+    if {[string match clkbuf_* [$inst getName]] && [$box dx] + [$box dy] > 40 * [$block getDbUnitsPerMicron]} {
+      $inst swapMaster $strong
+      incr upsized
+    }
+  }
+  puts "clock tree: $upsized buffers of the $clock tree upsized"
+}
+
+# register file clock pins on the nearest leaf of their own tree
+foreach {iterm root} $::macro_clock_pins {
+  if {$root eq $core_net} {
+    set root $root_net
+  }
+  set pin [$iterm getBBox]
+  $iterm connect [nearest_leaf $root [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+}
+
+# sh_clk port buffer on the nearest clk_half leaf
+set port [$block findBTerm sh_clk]
+set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set port_y [expr {[[$block getCoreArea] yMin] + 1000}]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_port_sh_clk]
+$buffer setSourceType TIMING
+$buffer setLocation $port_x $port_y
+$buffer setPlacementStatus PLACED
+set port_net [odb::dbNet_create $block sh_clk]
+$port_net setSigType CLOCK
+[$buffer findITerm A] connect [nearest_leaf [[[mux_of clk_half] findITerm Y] getNet] $port_x $port_y]
+[$buffer findITerm Y] connect $port_net
+$port connect $port_net
+
+# a clock gate far from the root of its own tree is moved beside it and upsized
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [[lindex $loads 0] getLocation] root_x root_y
+  if {abs($gate_x - $root_x) + abs($gate_y - $root_y) > 20 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $root_x [expr {$root_y + 270}]
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+    incr moved
+  }
+}
+puts "clock tree: $moved clock gates moved beside the root of their tree"
+
+# latency balancing
+# Every group of registers below one clock gate, one register tree or one divided root gets
+# a chain of small buffers at its top, until its latest arrival at the slow corner meets
+# the latest group without a chain. Each chain changes the load on the tree above it, so
+# the chains are legalized, measured and corrected over a few passes.
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/tree_balance.tcl
 
 source $::env(FLOW_DIR)/tree_constraints.tcl
 estimate_parasitics -placement
 
-# hold is repaired in a session of its own with the fast corner alone: with both corners
-# loaded, a divided clock takes the slow corner's latency up to its divider at the fast
-# corner too, and repair chased 400 ps of hold that no single corner has
+# hold is repaired in sessions of one corner each: with both corners loaded, a divided
+# clock takes the slow corner's latency up to its divider at the fast corner too, and
+# repair chased hold that no single corner has
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/tree_constraints.tcl
