@@ -3,6 +3,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# scan_en changes only while the clocks are stopped between shift and capture, and
+# sign-off holds it constant in both modes, so its paths are kept for hold repair alone
+set_false_path -setup -from [get_ports scan_en]
+
 # in shift the divided trees take clk_core through the bypass and are clocked early; a
 # hold-only copy of clk_core at each multiplexer output lets repair see those paths
 set half_root [get_pins u_clocks?u_half_mux?u_mux/Y]
