@@ -194,10 +194,10 @@ foreach inst [$block getInsts] {
 puts "clock tree: $moved clock gates moved beside the root of their tree"
 
 # latency balancing
-# Every group of registers below one clock gate, one register tree or one divided root gets
-# a chain of small buffers at its top, until its latest arrival at the slow corner meets
-# the latest group without a chain. Each chain changes the load on the tree above it, so
-# the chains are legalized, measured and corrected over a few passes.
+# Every group of registers below one clock gate, one leaf of a register tree or one divided
+# root gets a chain of small buffers at its top, until its latest arrival at the slow
+# corner meets the latest group without a chain. Each chain changes the load on the tree
+# above it, so the chains are legalized, measured and corrected over a few passes.
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/tree_balance.tcl
 

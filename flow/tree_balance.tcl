@@ -7,9 +7,10 @@ proc late_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# top of a register's group: its clock gate, its register tree or its divided root
+# top of a register's group: its clock gate, its leaf of a register tree, or its divided root
 proc group_top {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set leaf ""
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -20,8 +21,11 @@ proc group_top {inst} {
     if {![string match BUF* [[$cell getMaster] getName]]} {
       return [list $cell [$cell findITerm CLK]]
     }
+    if {$leaf eq "" && ![string match clkdly_* $name]} {
+      set leaf $cell
+    }
     if {[string match clkbuf_regs_* $name]} {
-      return [list $cell [$cell findITerm A]]
+      return [list $leaf [$leaf findITerm A]]
     }
     if {$name eq "clkbuf_root_clk_half" || $name eq "clkbuf_root_clk_qtr"} {
       return [list $cell [$cell findITerm Y]]

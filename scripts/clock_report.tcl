@@ -90,9 +90,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the divider registers are clocked from the root ahead of the tree and drive only the
+# divided clocks and a scan hop, so they stand outside clk_core's figures
+set dividers {}
+foreach name {clk_half clk_qtr} {
+  foreach source [get_property [get_clocks $name] sources] {
+    foreach start [get_fanin -to $source -flat -startpoints_only] {
+      if {[lsearch -exact $pins $start] >= 0} {
+        lappend dividers [get_full_name $start]
+      }
+    }
+  }
+}
+puts "divider registers left out: [join [lsort -unique $dividers] {, }]"
+
 set sinks {}
 set unclocked 0
 foreach pin $pins {
+  if {[lsearch -exact $dividers [get_full_name $pin]] >= 0} {
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {![llength $clocks] && [get_property $pin is_register_clock]} {
     incr unclocked
