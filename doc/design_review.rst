@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan went through two reviews before design work, each of which worked concrete cases through it by hand. Nothing was simulated for either review. Each finding below is restated with the fix that the specification now carries and the test or run that covers it. The state column gives the outcome on the design at commit ``3a7020b`` of the bench runs, protocol models and flow runs listed: "passed", "failing", "open", or "planned" where the test is in the test plan but has not been run yet. Failing runs are listed in the sign-off pending list with their cause.
+The plan went through two reviews before design work, each of which worked concrete cases through it by hand. Nothing was simulated for either review. Each finding below is restated with the fix that the specification now carries and the test or run that covers it. The state column gives the outcome of the bench runs and protocol models on commit ``f7dee79`` and of the flow runs named, each on the commit that the runs table gives: "passed", "failing", "open", or "planned" where the test is in the test plan but has not been run yet. Failing runs are listed in the sign-off pending list with their cause.
 
 First review
 ------------
@@ -62,20 +62,20 @@ First review
      - In shift mode the divided trees arrive early and the flow, with ``scan_en`` held at 1, leaves the shift paths unrepaired for hold.
      - high
      - The flow's constraints leave ``scan_en`` and ``scan_mode`` free; hold is repaired in both modes.
-     - sign-off hold in ``shift`` at the fast corner; scan shift simulation
-     - planned
+     - hold in ``shift`` at the fast corner after the clock tree (``make slack-table``), later sign-off; scan shift simulation (``make scan-sim``)
+     - scan shift simulation passed (nine chains, placed database); shift hold failing by 33.0 ps on the divider scan hops, sign-off planned
    * - R9
      - A centred macro row leaves the south band over 80% full before scan and tree growth.
      - medium
      - The row sits north of the centre line; pin edge on the west side of each macro, facing the allocator.
-     - first placement: utilization per band and global-route overflow
-     - placement passed; routing planned
+     - first placement: utilization per band; global-route overflow
+     - placement passed; global route of the first clock tree reached zero overflow (route trial)
    * - R10
      - A south output timed from a clk_core register has -22 ps before its clock-to-output.
      - medium
      - clk_half is forwarded as ``sh_clk`` and the south ports are timed from its pin.
      - sign-off ``sdc`` and slack on ``sh_`` ports in ``func``
-     - early check passed; slack planned
+     - early check passed; ``sh_clk`` at its port within 350.5 ps of the clk_core pin, level with the clk_half registers (second clock tree); sign-off slack planned
    * - R11
      - Four classes each pass a one-credit check against one bucket and debit four credits.
      - low

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics and ideal clocks, read by ``make report-timing``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports; no database has yet been through the whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +56,36 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - not routed
      - 14,037 (synthesis)
      - 89,225 (synthesis), 88,080 (placed)
+   * - first clock tree (``first_clock_tree.rst``)
+     - ``7625ccd``
+     - clock tree, setup repair, hold repair stopped
+     - -864.0 (flow view)
+     - -446,900 (flow view)
+     - -291.7 when stopped
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - route trial (``route_trial.rst``)
+     - ``f342b59`` (first clock tree's database)
+     - global route; detailed route stopped in its second iteration
+     - not read
+     - not read
+     - not read
+     - 0 after 30 extra iterations
+     - 51,994 after the first iteration
+     - not read
+     - not read
+   * - second clock tree (``second_clock_tree.rst``)
+     - ``f95199f``
+     - clock tree, setup and hold repair
+     - +6.7 (func, slow)
+     - 0 (func, slow)
+     - -33.0 (fast, func and shift)
+     - not routed
+     - not routed
+     - 15,719 (cells and taps)
+     - 108,752
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 
@@ -81,4 +111,26 @@ Worst setup slack per pair of clocks at the slow corner, functional view (test c
 
 The second placement's table, for comparison: clk_core to clk_core -408.9, to clk_half -568.0, to clk_qtr -106.7; clk_half to clk_core -16.7.
 
-Hold per pair of clocks is not read yet; it is judged after the clock tree.
+Worst slack per pair of clocks after the second clock tree (``make slack-table``, placement parasitics, propagated clocks), ps. Setup at the slow corner in ``func``; hold at the fast corner in ``func`` and, after the slash, in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch, capture
+     - clk_core
+     - clk_half
+     - clk_qtr
+   * - clk_core
+     - setup 6.7; hold -33.0 / -33.0
+     - setup 85.4; hold 12.8 / 48.9
+     - setup 661.2; hold 27.8 / 48.6
+   * - clk_half
+     - setup 10.8; hold 41.3 / 10.5
+     - setup 1313.0; hold 3.1 / 10.1
+     - setup 1697.5; hold 149.3 / no path
+   * - clk_qtr
+     - setup 239.4; hold 24.4 / -5.5
+     - no path
+     - setup 1996.1; hold 8.1 / 10.8
+
+At the slow corner every hold slack is positive in both modes (worst +10.1 ps in ``func``, +24.4 ps in ``shift``).

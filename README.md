@@ -8,36 +8,41 @@ The picture is the placed block of run third placement (macros dark, flops orang
 
 ## Targets and results
 
-Flow figures come from the clean-clone CI run of commit `3a7020b` (run third placement) and bench figures from the same run, unless the row says otherwise. The block has not been through a complete sign-off run, so nothing below is signed off.
+Placement figures come from the clean-clone CI run of commit `3a7020b` (run third placement), clock tree figures from run second clock tree (commit `f95199f`) and bench figures from the CI run of `f7dee79`, unless the row says otherwise. No database has been through a complete sign-off run, so nothing below is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed worst setup slack -46.9 ps, TNS -850.7 ps, with the test controls at 0 as in `func` (ideal clocks, placement parasitics); -253.5 ps on `scan_en` paths, which sign-off holds constant | third placement |
-| size | about 50,000 cells; ceiling 100,000 | 89,225 after synthesis and 88,080 placed at `HIST_DEPTH` 24 (104,605 at 32) | third placement; first synthesis |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | after the clock tree and repair, worst setup slack +6.7 ps in `func` at the slow corner (propagated clocks, placement parasitics); placed with ideal clocks -46.9 ps, TNS -850.7 ps | second clock tree; third placement |
+| hold | no negative slack at either corner, both modes | -33.0 ps at the fast corner on one scan hop out of a divider register, -5.5 ps clk_qtr to clk_core in `shift`; slow corner passes | second clock tree |
+| size | about 50,000 cells; ceiling 100,000 | 89,225 after synthesis and 88,080 placed at `HIST_DEPTH` 24 (104,605 at 32); 108,752 after the clock tree and hold repair | third placement; second clock tree |
 | sweep | every word each 128 cycles | 128 (`bench_sweep_cycles`) | bench, all runs |
 | north grant latency | 9 core cycles | 9 | bench `latency` |
 | south grant latency | 13 core cycles | 9 (three-die word: 12 and 13) | bench `latency` |
-| outline | 4:1, 52% starting utilization | core 342.1 x 85.3 um; 50.8% at the floorplan, 54.7% placed | third placement |
+| outline | 4:1, 52% starting utilization | core 342.1 x 85.3 um; 50.8% at the floorplan, 54.7% placed, 61.4% after the clock tree | third placement; second clock tree |
 | SLVT share | at most 25% of cells | 6.7% of 88,080 placed cells | third placement |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (83%), control below the bar; listed in `signoff/pending` | CI run of `3a7020b` |
-| routing layers | signals M1 to M7 | signals set to M2 to M7 in the flow; no routed database has been through sign-off yet | |
-| insertion delay, skew | 350 / 420 ps, 80 ps | missed: the clock tree of the current flow gives clk_half trees 400 ps or more behind clk_core (`make clock-report`, runs table) | |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | CI run of `f7dee79` |
+| coverage | 90% of lines and branches | 100% of 998 lines and 385 branches, two exclusions with reasons in `signoff/ecb.toml` | CI run of `f7dee79` |
+| insertion delay | 350 ps clk_core, 420 ps divided | 348.8, 361.1 (clk_half), 301.3 (clk_qtr), 350.5 (sh_clk port) ps at the slow corner | second clock tree |
+| skew | 80 ps within a domain and across the synchronous clocks | 81.8 ps clk_core, 61.9 ps clk_half; 82.2 and -85.0 ps between clk_core and clk_half | second clock tree |
+| routing layers | signals M1 to M7 | signals set to M2 to M7; global route of the first tree reached zero overflow, detailed route not finished | route trial |
 | static IR drop | 3% per rail | not measured yet | |
-| worst slack per clock pair | reported in the runs table | setup at placement, ideal clocks (runs/README.rst) | third placement |
 
 ## Status
 
-Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period in the functional view; the scan shift simulation through all nine chains and the four-state simulation (`make scan-sim`, `make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
+RTL freeze is declared at commit `f7dee79`: the RTL has not changed since commit `0affa14`, and from here on an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. CI runs coverage from this commit on.
 
-Open:
-- Mutants: the bench catches 25 of 30 drawn over all modules (83%, the bar is 26 of 30); the survivors are listed in `signoff/pending` and want sharper bench cases. Coverage runs from RTL freeze on.
-- Clock tree: the divided trees are not yet balanced against clk_core, so post-tree setup and hold miss by hundreds of picoseconds (runs table); this blocks the routed timing.
-- Routing, the ECO stage and the full sign-off run have not yet given a result on main. RTL freeze has not been declared.
+Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period; the clock tree stage, with every insertion target met and setup met after repair; the scan shift simulation through all nine chains and the four-state simulation (`make scan-sim`, `make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
+
+Open (the rows of `signoff/pending`):
+- Clock skew misses its 80 ps target by 1.8 to 5.0 ps; the balance per register-tree leaf (commit `f7dee79`) is not yet measured on main.
+- Hold at the fast corner: the scan hop out of each divider register, which launches at the root, is not repaired; the divider registers should end their chains.
+- The cell count after hold repair is above the 100,000 ceiling, because 17,254 hold buffers sit mostly on scan hops; the kit's hold cells are barred by the flow's list of excluded cells.
+- Routing of the balanced tree, the ECO stage on it, the final database, GDS and the whole sign-off in both modes have not run. The ECO stage and `make signoff` are written but have not been run.
 - The restart rule for two core resets within one acknowledge round trip (specification, Core reset and restart) and review case C11 are open in the design.
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 41 minutes on eight threads (clean clone of `3a7020b`).
+The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants,coverage`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 41 minutes on eight threads (clean clone of `3a7020b`), before coverage was added.
 
 | command | what it does |
 |---|---|
