@@ -86,6 +86,16 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - not routed
      - 15,719 (cells and taps)
      - 108,752
+   * - third clock tree (``third_clock_tree.rst``)
+     - ``f7dee79``
+     - clock tree, setup and hold repair
+     - -9.6 (func, slow)
+     - not read
+     - -39.1 (fast, func and shift)
+     - not routed
+     - not routed
+     - 15,792 (cells and taps)
+     - 109,766
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 

@@ -94,8 +94,8 @@ foreach inst [$block getInsts] {
 # divided clocks and a scan hop, so they stand outside clk_core's figures
 set dividers {}
 foreach name {clk_half clk_qtr} {
-  foreach source [get_property [get_clocks $name] sources] {
-    foreach start [get_fanin -to $source -flat -startpoints_only] {
+  foreach clock_source [get_property [get_clocks $name] sources] {
+    foreach start [get_fanin -to $clock_source -flat -startpoints_only] {
       if {[lsearch -exact $pins $start] >= 0} {
         lappend dividers [get_full_name $start]
       }

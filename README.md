@@ -8,22 +8,22 @@ The picture is the placed block of run third placement (macros dark, flops orang
 
 ## Targets and results
 
-Placement figures come from the clean-clone CI run of commit `3a7020b` (run third placement), clock tree figures from run second clock tree (commit `f95199f`) and bench figures from the CI run of `f7dee79`, unless the row says otherwise. No database has been through a complete sign-off run, so nothing below is signed off.
+Placement figures come from the clean-clone CI run of commit `3a7020b` (run third placement), clock tree figures from run third clock tree (commit `f7dee79`) and bench figures from the CI run of `f7dee79`, unless the row says otherwise. No database has been through a complete sign-off run, so nothing below is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | after the clock tree and repair, worst setup slack +6.7 ps in `func` at the slow corner (propagated clocks, placement parasitics); placed with ideal clocks -46.9 ps, TNS -850.7 ps | second clock tree; third placement |
-| hold | no negative slack at either corner, both modes | -33.0 ps at the fast corner on one scan hop out of a divider register, -5.5 ps clk_qtr to clk_core in `shift`; slow corner passes | second clock tree |
-| size | about 50,000 cells; ceiling 100,000 | 89,225 after synthesis and 88,080 placed at `HIST_DEPTH` 24 (104,605 at 32); 108,752 after the clock tree and hold repair | third placement; second clock tree |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | after the clock tree and repair, worst setup slack -9.6 ps in `func` at the slow corner (propagated clocks, placement parasitics; +6.7 ps in the second clock tree); placed with ideal clocks -46.9 ps, TNS -850.7 ps | third clock tree; third placement |
+| hold | no negative slack at either corner, both modes | -39.1 ps at the fast corner on the scan hop out of a divider register, -12.6 ps clk_qtr to clk_core in `shift`; slow corner passes | third clock tree |
+| size | about 50,000 cells; ceiling 100,000 | 89,225 after synthesis and 88,080 placed at `HIST_DEPTH` 24 (104,605 at 32); 109,766 after the clock tree and hold repair | third placement; third clock tree |
 | sweep | every word each 128 cycles | 128 (`bench_sweep_cycles`) | bench, all runs |
 | north grant latency | 9 core cycles | 9 | bench `latency` |
 | south grant latency | 13 core cycles | 9 (three-die word: 12 and 13) | bench `latency` |
-| outline | 4:1, 52% starting utilization | core 342.1 x 85.3 um; 50.8% at the floorplan, 54.7% placed, 61.4% after the clock tree | third placement; second clock tree |
+| outline | 4:1, 52% starting utilization | core 342.1 x 85.3 um; 50.8% at the floorplan, 54.7% placed, 61.6% after the clock tree | third placement; third clock tree |
 | SLVT share | at most 25% of cells | 6.7% of 88,080 placed cells | third placement |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | CI run of `f7dee79` |
 | coverage | 90% of lines and branches | 100% of 998 lines and 385 branches, two exclusions with reasons in `signoff/ecb.toml` | CI run of `f7dee79` |
-| insertion delay | 350 ps clk_core, 420 ps divided | 348.8, 361.1 (clk_half), 301.3 (clk_qtr), 350.5 (sh_clk port) ps at the slow corner | second clock tree |
-| skew | 80 ps within a domain and across the synchronous clocks | 81.8 ps clk_core, 61.9 ps clk_half; 82.2 and -85.0 ps between clk_core and clk_half | second clock tree |
+| insertion delay | 350 ps clk_core, 420 ps divided | 347.1, 361.5 (clk_half), 301.3 (clk_qtr), 399.6 (sh_clk port) ps at the slow corner; 248.8, 257.2, 197.8, 262.9 ps at the fast | third clock tree |
+| skew | 80 ps within a domain and across the synchronous clocks | 54.9 ps clk_core, 13.7 ps clk_half, 18.9 ps clk_qtr at the slow corner; across the synchronous clocks -72.9 to +47.6 ps (slow), -53.0 to +44.8 ps (fast) | third clock tree |
 | routing layers | signals M1 to M7 | signals set to M2 to M7; global route of the first tree reached zero overflow, detailed route not finished | route trial |
 | static IR drop | 3% per rail | not measured yet | |
 
@@ -31,10 +31,10 @@ Placement figures come from the clean-clone CI run of commit `3a7020b` (run thir
 
 RTL freeze is declared at commit `f7dee79`: the RTL has not changed since commit `0affa14`, and from here on an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. CI runs coverage from this commit on.
 
-Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period; the clock tree stage, with every insertion target met and setup met after repair; the scan shift simulation through all nine chains and the four-state simulation (`make scan-sim`, `make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
+Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period; the clock tree stage, with every insertion and skew target met at both corners; the scan shift simulation through all nine chains and the four-state simulation (`make scan-sim`, `make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
 
 Open (the rows of `signoff/pending`):
-- Clock skew misses its 80 ps target by 1.8 to 5.0 ps; the balance per register-tree leaf (commit `f7dee79`) is not yet measured on main.
+- Setup at the slow corner misses by 9.6 ps on the window push path after hold repair; it is left to the repair after global routing and the ECO stage.
 - Hold at the fast corner: the scan hop out of each divider register, which launches at the root, is not repaired; the divider registers should end their chains.
 - The cell count after hold repair is above the 100,000 ceiling, because 17,254 hold buffers sit mostly on scan hops; the kit's hold cells are barred by the flow's list of excluded cells.
 - Routing of the balanced tree, the ECO stage on it, the final database, GDS and the whole sign-off in both modes have not run. The ECO stage and `make signoff` are written but have not been run.
