@@ -86,6 +86,16 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - not routed
      - 15,719 (cells and taps)
      - 108,752
+   * - global route of the second clock tree (``second_tree_global_route.rst``)
+     - ``f95199f``
+     - global route; its repair not finished
+     - not read
+     - not read
+     - not read
+     - 0 after the extra iterations
+     - not routed
+     - not read
+     - 108,752
    * - third clock tree (``third_clock_tree.rst``)
      - ``f7dee79``
      - clock tree, setup and hold repair

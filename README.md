@@ -24,7 +24,7 @@ Placement figures come from the clean-clone CI run of commit `3a7020b` (run thir
 | coverage | 90% of lines and branches | 100% of 998 lines and 385 branches, two exclusions with reasons in `signoff/ecb.toml` | CI run of `f7dee79` |
 | insertion delay | 350 ps clk_core, 420 ps divided | 347.1, 361.5 (clk_half), 301.3 (clk_qtr), 399.6 (sh_clk port) ps at the slow corner; 248.8, 257.2, 197.8, 262.9 ps at the fast | third clock tree |
 | skew | 80 ps within a domain and across the synchronous clocks | 54.9 ps clk_core, 13.7 ps clk_half, 18.9 ps clk_qtr at the slow corner; across the synchronous clocks -72.9 to +47.6 ps (slow), -53.0 to +44.8 ps (fast) | third clock tree |
-| routing layers | signals M1 to M7 | signals set to M2 to M7; global route of the first tree reached zero overflow, detailed route not finished | route trial |
+| routing layers | signals M1 to M7 | signals set to M2 to M7; global routes of the first and second trees reached zero overflow (M2 50.4% used), detailed route not finished | route trial; global route of the second clock tree |
 | static IR drop | 3% per rail | not measured yet | |
 
 ## Status
