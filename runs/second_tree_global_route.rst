@@ -13,6 +13,6 @@ Pin access took 16 minutes and the global route 33 minutes, on cores shared with
     Total    4277219  1478384     34.56%    0
     [INFO GRT-0018] Total wirelength: 1061245 um
 
-Antenna checking found no violation. Against the route trial, the hold buffers and the balanced tree add 10% of wire and 2.8 points of usage on M2 and M3.
+Antenna checking found no violation. Against the route trial, the hold buffers and the balanced tree add 10% of wire and 2.8 points of total usage (1.5 on M2, 1.8 on M3).
 
 Not run: the hook's repair to its end, detailed routing, and any timing with routing parasitics. The third clock tree's database, which replaces this one, has not been routed.
