@@ -42,7 +42,7 @@ Open (the rows of `signoff/pending`):
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants,coverage`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 41 minutes on eight threads (clean clone of `3a7020b`), before coverage was added.
+The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants,coverage`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 34 minutes on eight threads (clean clone of `f7dee79`, with other runs on the machine).
 
 | command | what it does |
 |---|---|
