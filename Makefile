@@ -24,11 +24,13 @@ ROUTE_INPUTS = flow/config.mk flow/route.mk flow/global_route_repair.tcl
 FINAL_INPUTS = flow/config.mk flow/final_report.tcl
 
 # A stage runs again only when the content of its inputs, or the stamp of the stage
-# before it, has changed, or when its database is missing.
+# before it, has changed, or when its database is missing. The hash holds the previous
+# stamp's content and paths relative to the checkout, so another checkout of the same
+# commit with the same build results finds them up to date.
 # $(call stage,NAME,PREVIOUS,INPUTS,DATABASE,COMMAND)
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( (echo "$(DONT_USE)"; sha256sum $(if $(2),$(STAMPS)/$(2)) $(3)) | sha256sum | cut -c1-16); \
+	@hash=$$( (echo "$(DONT_USE)"; $(if $(2),cat $(STAMPS)/$(2);) sha256sum $(3)) | sha256sum | cut -c1-16); \
 	if [ -f $(RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): up to date"; \
 	else \
