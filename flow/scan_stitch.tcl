@@ -127,12 +127,30 @@ proc with_second_stages {insts second_stage} {
   return $sequence
 }
 
-# chains 0 to 7: clk_core flops first, then clk_half, then clk_qtr; a hop from clk_core
-# into a divided tree is hold-safe in shift, where the divided trees are clocked early
+# chains 0 to 7: clk_core flops first, then clk_half, then clk_qtr, then the two divider
+# registers; a hop from clk_core into a divided tree is hold-safe in shift, where the
+# divided trees are clocked early
+# the divider registers are clocked from the root, ahead of every tree: a hop out of one
+# into a tree's flop would need the whole insertion delay as hold delay, so they close
+# chain 7, with only the scan-out port after them
+set dividers {}
+set core_flops {}
+foreach inst [dict get $flops clk_core] {
+  if {[regexp {^u_clocks[./](half|qtr)_div} [$inst getName]]} {
+    lappend dividers $inst
+  } else {
+    lappend core_flops $inst
+  }
+}
+if {[llength $dividers] != 2} {
+  error "scan stitch: [llength $dividers] divider registers found, 2 expected"
+}
+dict set flops clk_core $core_flops
 set synchronous {}
 foreach tree {clk_core clk_half clk_qtr} {
   lappend synchronous {*}[with_second_stages [serpentine [dict get $flops $tree] $strip_width $dbu] $second_stage]
 }
+lappend synchronous {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $dividers]
 set ring [with_second_stages [serpentine [dict get $flops clk_ring] $strip_width $dbu] $second_stage]
 
 set chains {}
