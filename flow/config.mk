@@ -37,7 +37,9 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# hold is repaired to 5 ps above the limit after the tree; the ECO stage repairs what is
+# left with extracted parasitics, one corner at a time
+export HOLD_SLACK_MARGIN = 5
 
 # report_checks from an input that selects a clock ahead of its reference pin never ends
 export SKIP_REPORT_METRICS = 1

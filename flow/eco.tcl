@@ -3,6 +3,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# the kit's hold cells, as in the hold repair after the tree
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # constraints of the tree, with the test controls as the mode holds them
 set ::clock_tree_built 1
@@ -36,7 +38,18 @@ if {$::env(ECO_CHECK) eq "hold"} {
 } else {
   repair_timing -setup -verbose
 }
+# cells that were there before keep their place; only new and resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # wires of every net on a new, moved or resized cell are routed again
 set touched 0

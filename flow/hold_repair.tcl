@@ -5,6 +5,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/tree_constraints.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# the kit's hold cells (HB1xp67 to HB4xp67) fall under the platform's *xp* bar; freed here,
+# one takes the place of two or three buffers on a scan hop or a register-file input
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 estimate_parasitics -placement
 repair_timing_helper -hold
