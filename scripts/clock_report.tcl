@@ -91,7 +91,8 @@ foreach inst [$block getInsts] {
   }
 }
 # the divider registers are clocked from the root ahead of the tree and drive only the
-# divided clocks and a scan hop, so they stand outside clk_core's figures
+# divided clocks and the scan-out port, so they stand outside clk_core's figures, as
+# launch, as capture and in the pairs
 set dividers {}
 foreach name {clk_half clk_qtr} {
   foreach clock_source [get_property [get_clocks $name] sources] {
@@ -196,6 +197,10 @@ foreach launch $synchronous {
     set low ""
     set high ""
     foreach {endpoint capture_pin} $ends {
+      # the scan hop into a divider register ends at the root, outside the trees
+      if {[lsearch -exact $dividers [get_full_name $capture_pin]] >= 0} {
+        continue
+      }
       set capture_time [arrival $capture_pin]
       foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
         if {![dict exists $sinks $launch [get_full_name $start]]} {
