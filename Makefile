@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final signoff signoff-run check-floorplan report-timing layout-image ci ci-flow function early model clean
+.PHONY: all synth floorplan place cts grt route eco final signoff signoff-run check-floorplan report-timing layout-image routed-image ci ci-flow function early model clean
 
 all: place
 
@@ -98,6 +98,11 @@ layout-image: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_image.py RUN_LOG_NAME_STEM=layout_image \
 		LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(BUILD)/place.png
 
+# picture of the final GDS's routing, M2 to M7 (the Python that has the klayout module)
+PYTHON_EXE ?= python3
+routed-image: final
+	$(PYTHON_EXE) scripts/gds_image.py $(RESULTS)/6_final.gds $(BUILD)/routed.png 1600
+
 # synthesis through global placement, held to the floorplan and scan targets
 ci-flow: check-floorplan
 
@@ -129,8 +134,10 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off on the final database, then the project's own scripts
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS =
 signoff-run: final
-	$(SIGNOFF) --out build/signoff/full
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full
 
 signoff:
 	@passed=0; failed=0; \

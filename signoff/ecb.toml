@@ -2,10 +2,14 @@ include = "signoff/ecb.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D results=FOLDER judges a copy of the flow's results kept elsewhere
+[vars]
+results = "build/flow/results/asap7/ecb/base"
+
 [files]
-synth = "build/flow/results/asap7/ecb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ecb/base/6_final.odb"
-gds = "build/flow/results/asap7/ecb/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
