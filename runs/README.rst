@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports; no database has yet been through the whole sign-off.
+Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. No database has yet been through detailed routing or the whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,26 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - not routed
      - 15,792 (cells and taps)
      - 109,766
+   * - fourth clock tree (``fourth_clock_tree.rst``)
+     - ``3101fbf``
+     - placement, clock tree, setup and hold repair (kit's hold cells)
+     - 0.0 (func, slow)
+     - not read
+     - +1.4 (fast, func); +3.8 (fast, shift)
+     - not routed
+     - not routed
+     - not read
+     - 100,040
+   * - routing of the fourth clock tree (``fourth_tree_routing.rst``)
+     - ``3101fbf``
+     - global route with its repair; detailed route stopped in its second iteration
+     - -14.2 (func, slow, global-route estimate)
+     - -10.8 (the hook's own count)
+     - -166.9 (fast, func); -46.7 (fast, shift)
+     - 0 after 30 extra iterations
+     - 55,669 after the first iteration
+     - 15,401 (cells and taps)
+     - 100,799
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 
@@ -154,3 +174,27 @@ Worst slack per pair of clocks after the second clock tree (``make slack-table``
      - setup 1996.1; hold 8.1 / 10.8
 
 At the slow corner every hold slack is positive in both modes (worst +10.1 ps in ``func``, +24.4 ps in ``shift``).
+
+Worst slack per pair of clocks after the fourth clock tree's global route (``make slack-table`` on ``5_1_grt.odb``, global-route estimate), ps. Setup at the slow corner in ``func``; hold at the fast corner in ``func`` and, after the slash, in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch, capture
+     - clk_core
+     - clk_half
+     - clk_qtr
+   * - clk_core
+     - setup -3.6; hold -166.9 / -46.7
+     - setup 52.3; hold 9.8 / 49.7
+     - setup 669.6; hold 36.3 / 18.9
+   * - clk_half
+     - setup -14.2; hold 37.9 / 3.7
+     - setup 1317.8; hold -2.6 / 1.4
+     - setup 1733.3; hold 112.7 / no path
+   * - clk_qtr
+     - setup 556.2; hold 38.8 / 5.3
+     - no path
+     - setup 1981.8; hold -21.1 / 7.6
+
+The same tables on the fourth clock tree's own database (placement parasitics) all pass: setup 0.0 at the slow corner, hold +1.4 (fast, func), +3.8 (fast, shift), +5.2 (slow).
