@@ -347,6 +347,9 @@ package ecb_model_pkg;
       running = 1;
       start = p + 520;
       next_visit = start;
+      // the sweep interval is measured within one running epoch: a visit before the reset
+      // that began this epoch is never the previous visit of a word
+      first_clean = start;
       map_pending = 0;
       for (int p2 = 0; p2 < 64; p2++)
         bucket_at[p2] = start;
