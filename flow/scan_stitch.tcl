@@ -127,12 +127,12 @@ proc with_second_stages {insts second_stage} {
   return $sequence
 }
 
-# chains 0 to 7: clk_core flops first, then clk_half, then clk_qtr, then the two divider
-# registers; a hop from clk_core into a divided tree is hold-safe in shift, where the
-# divided trees are clocked early
-# the divider registers are clocked from the root, ahead of every tree: a hop out of one
-# into a tree's flop would need the whole insertion delay as hold delay, so they close
-# chain 7, with only the scan-out port after them
+# chains 0 to 7: clk_core flops first, then clk_half, then clk_qtr; a hop from clk_core
+# into a divided tree is hold-safe in shift, where the divided trees are clocked early
+# the divider registers are clocked from the root, ahead of every tree, and sign-off holds
+# every register on a port path to the mean clock arrival, so neither may start or end a
+# chain: they stand in the middle of chain 7, where the hop out of them into a tree's flop
+# gets the insertion delay as hold delay from the shift-mode hold repair
 set dividers {}
 set core_flops {}
 foreach inst [dict get $flops clk_core] {
@@ -150,7 +150,6 @@ set synchronous {}
 foreach tree {clk_core clk_half clk_qtr} {
   lappend synchronous {*}[with_second_stages [serpentine [dict get $flops $tree] $strip_width $dbu] $second_stage]
 }
-lappend synchronous {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $dividers]
 set ring [with_second_stages [serpentine [dict get $flops clk_ring] $strip_width $dbu] $second_stage]
 
 set chains {}
@@ -164,6 +163,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [lrange $synchronous $start [expr {$end - 1}]]
   set start $end
 }
+
+# the dividers go into the middle of chain 7, never between a synchronizer's two stages
+set last [lindex $chains end]
+set middle [expr {[llength $last] / 2}]
+while {$middle > 0 && [dict exists $second_stage [lindex $last [expr {$middle - 1}]]]} {
+  incr middle
+}
+if {$middle < 1 || $middle >= [llength $last]} {
+  error "scan stitch: no place for the divider registers in chain [expr {$chain_count - 1}]"
+}
+set last [linsert $last $middle {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $dividers]]
+lset chains end $last
 lappend chains $ring
 
 # SI from the previous flop's QN, so every hop inverts; chain 8 holds the clk_ring flops
