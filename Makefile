@@ -71,7 +71,9 @@ route: grt
 		&& cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 
 # ECO rounds on the routed database, each in a session with one corner: setup at the slow
-# corner, then hold at the fast corner in func and in shift; the last writes 5_route.odb
+# corner, then hold at the fast corner in func and in shift. The stage is not yet in the
+# path to the final database: its detailed route re-routes the whole block (run second
+# routed layout), so it writes 5_eco_shift_hold.odb beside the routed database.
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_INPUTS = flow/config.mk flow/eco.tcl constraints/flow.sdc
 
@@ -82,11 +84,10 @@ eco: route
 		&& $(ECO) RUN_LOG_NAME_STEM=5_5_eco_func_hold CORNERS=fast ECO_MODE=func ECO_CHECK=hold \
 			ECO_INPUT=$(RESULTS)/5_eco_func_setup.odb ECO_OUTPUT=$(RESULTS)/5_eco_func_hold.odb \
 		&& $(ECO) RUN_LOG_NAME_STEM=5_6_eco_shift_hold CORNERS=fast ECO_MODE=shift ECO_CHECK=hold \
-			ECO_INPUT=$(RESULTS)/5_eco_func_hold.odb ECO_OUTPUT=$(RESULTS)/5_eco_shift_hold.odb \
-		&& cp $(RESULTS)/5_eco_shift_hold.odb $(RESULTS)/5_route.odb)
+			ECO_INPUT=$(RESULTS)/5_eco_func_hold.odb ECO_OUTPUT=$(RESULTS)/5_eco_shift_hold.odb)
 
-final: eco
-	$(call stage,final,eco,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)
+final: route
+	$(call stage,final,route,$(FINAL_INPUTS),6_final.gds,$(ORFS) do-finish do-gds)
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -53,12 +53,14 @@ foreach inst $locked {
 
 # wires of every net on a new, moved or resized cell are routed again
 set touched 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -71,9 +73,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "nets routed again: $touched"
+puts "cells new, moved or resized: $changed; nets routed again: $touched"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_MODE)_$::env(ECO_CHECK)_drc.rpt -verbose 1
+# the detailed router re-routes the whole block from its guides, so it runs only when the
+# repair changed a cell
+if {$changed > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(ECO_MODE)_$::env(ECO_CHECK)_drc.rpt -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
