@@ -19,7 +19,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/flow.sdc flow/synth.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/tree_balance.tcl \
-	flow/gate_trees.tcl flow/tree_constraints.tcl flow/hold_repair.tcl constraints/flow.sdc
+	flow/gate_clusters.tcl flow/gate_trees.tcl flow/tree_constraints.tcl flow/hold_repair.tcl constraints/flow.sdc
 ROUTE_INPUTS = flow/config.mk flow/route.mk flow/grt_layers.tcl flow/global_route_repair.tcl
 FINAL_INPUTS = flow/config.mk flow/final_report.tcl
 

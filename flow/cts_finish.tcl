@@ -117,7 +117,7 @@ set root_net [drive_loads $core_net $tree_buffer clkbuf_root_clk_core $root_x $r
 foreach iterm $::divider_clock_pins {
   $iterm connect $root_net
 }
-foreach cell $::divider_cells {
+foreach cell [concat $::divider_cells $::placed_gates] {
   $cell setPlacementStatus PLACED
 }
 
@@ -140,14 +140,36 @@ foreach clock {clk_half clk_qtr} {
   puts "clock tree: $upsized buffers of the $clock tree upsized"
 }
 
-# register file clock pins on the nearest leaf of their own tree
+# register file clock pins: each register file has a buffer of its own beside its clock
+# pins, a sibling of the nearest leaf of its tree. Hung on that leaf itself, the two pins
+# of 25 fF each gave the leaf 361 ps of slew at the slow corner (placement parasitics).
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set macro_nets [dict create]
 foreach {iterm root} $::macro_clock_pins {
   if {$root eq $core_net} {
     set root $root_net
   }
   set pin [$iterm getBBox]
-  $iterm connect [nearest_leaf $root [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set macro [$iterm getInst]
+  set key "[$macro getName] [$root getName]"
+  if {![dict exists $macro_nets $key]} {
+    set leaf [[[nearest_leaf $root $x $y] getFirstOutput] getInst]
+    set name clkbuf_macro_[dict size $macro_nets]
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    $buffer setSourceType TIMING
+    $buffer setLocation [expr {[[$macro getBBox] xMin] - 2000}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    dict set macro_nets $key $net
+  }
+  $iterm connect [dict get $macro_nets $key]
 }
+puts "clock tree: [dict size $macro_nets] register file clock buffers"
 
 # sh_clk port buffer on the nearest clk_half leaf
 set port [$block findBTerm sh_clk]
@@ -164,10 +186,72 @@ $port_net setSigType CLOCK
 [$buffer findITerm Y] connect $port_net
 $port connect $port_net
 
-# own trees below the small clock gates, and the main tree's leaves moved to the gates
+# own trees below the small clock gates
 if {[catch {source $::env(FLOW_DIR)/gate_trees.tcl} message]} {
   puts $::errorInfo
   error $message
+}
+
+# Long nets inside the tree (between buffers, clock gates and the tree builder's dummy
+# loads) get a buffer for each part of about 60 um. The tree builder
+# drove twelve leaves of the gate tree over 128 x 60 um from one buffer, with 215 ps of
+# slew at the slow corner (placement parasitics) and 480 ps on the first routed layout.
+set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [input_loads $net]
+  set inner 1
+  foreach iterm $loads {
+    if {![regexp {^(BUF|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set inner 0
+    }
+  }
+  set box [$net getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+  if {!$inner || [llength $loads] < 4 || $span <= 100.0} {
+    continue
+  }
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y]
+  }
+  lassign [cluster_points $points [expr {int(ceil($span / 60.0))}]] assign centres
+  set outputs {}
+  foreach centre $centres {
+    if {$centre eq ""} {
+      lappend outputs ""
+      continue
+    }
+    set name clkbuf_split_$split
+    incr split
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setSourceType TIMING
+    $buffer setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    lappend outputs [list $buffer $output]
+  }
+  foreach iterm $loads a $assign {
+    $iterm disconnect
+    $iterm connect [lindex [lindex $outputs $a] 1]
+  }
+  foreach entry $outputs {
+    if {$entry ne ""} {
+      [[lindex $entry 0] findITerm A] connect $net
+    }
+  }
+  puts "clock tree: [$net getName] ([llength $loads] loads over [format %.0f $span] um) split in [llength $centres]"
 }
 detailed_placement
 

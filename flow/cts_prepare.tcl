@@ -110,10 +110,31 @@ foreach iterm $::divider_clock_pins {
 }
 puts "[llength $::divider_clock_pins] divider clock pins held off the tree"
 
+# small clock gates beside one of their register clusters (gate_trees.tcl builds their
+# trees after the tree builder), in the kit's ICGx5 that drives those trees (an ICGx3 gave
+# up to 160 ps of slew on them at the global route's estimate)
+source $::env(FLOW_DIR)/gate_clusters.tcl
+set ::placed_gates {}
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [gate_sinks $inst]
+  if {[llength $sinks] == 0 || [llength $sinks] > $::gate_tree_limit} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  $inst setLocation {*}[gate_place $sinks [llength $::placed_gates]]
+  $inst setPlacementStatus PLACED
+  lappend ::placed_gates $inst
+}
+puts "[llength $::placed_gates] small clock gates placed beside one of their register clusters"
+
 # the tree builder moves the driver of a clock net towards its sinks, so the moved cells
 # are held in place until the tree is built
 detailed_placement
-foreach cell $::divider_cells {
+foreach cell [concat $::divider_cells $::placed_gates] {
   $cell setPlacementStatus FIRM
 }
 

@@ -7,9 +7,9 @@ proc late_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# top of a register's group: its clock gate, its leaf of a register tree, or its divided root
-proc group_top {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# top of a clock pin's group: its clock gate, its leaf of a register tree, or its divided root
+proc group_top {iterm} {
+  set net [$iterm getNet]
   set leaf ""
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -37,15 +37,21 @@ proc group_top {inst} {
 
 proc measure_groups {} {
   array set counts {}
+  # register clock pins and the register files' clock pins
+  set clock_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend clock_pins [$inst findITerm CLK]
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend clock_pins [$inst findITerm rclk] [$inst findITerm wclk]
     }
-    set top [group_top $inst]
+  }
+  foreach iterm $clock_pins {
+    set top [group_top $iterm]
     if {$top eq ""} {
       continue
     }
-    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set clock ""
     foreach candidate [get_property $pin clocks] {
       if {[lsearch {clk_core clk_half clk_qtr} [get_name $candidate]] >= 0} {
@@ -154,11 +160,25 @@ proc remove_delay {buffer} {
   odb::dbNet_destroy $output
 }
 
-set ::clock_delay_index 0
+# the balance runs on placement parasitics after the tree and again on the global route's
+# estimate (global_route_repair.tcl), where the chains are routed incrementally
+if {![info exists ::balance_parasitics]} {
+  set ::balance_parasitics placement
+}
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set ::clock_delay_index [expr {[info exists ::clock_delay_index] ? $::clock_delay_index : 0}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clkdly_([0-9]+)$} [$inst getName] -> index]} {
+    set ::clock_delay_index [expr {max($::clock_delay_index, $index)}]
+  }
+}
 set_case_analysis 0 [get_ports scan_mode]
 set default_step 22.0
 for {set pass 1} {$pass <= 5} {incr pass} {
   set groups [measure_groups]
+  if {$::balance_parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
 
   # targets from the latest groups without a chain
   set target(clk_core) 0.0
@@ -220,9 +240,18 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   puts [format "clock tree: pass %d, targets %.1f %.1f %.1f ps, %d delay buffers added or removed" \
     $pass $target(clk_core) $target(clk_half) $target(clk_qtr) $changes]
   if {$changes == 0} {
+    if {$::balance_parasitics eq "global_routing"} {
+      global_route -end_incremental
+    }
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  if {$::balance_parasitics eq "global_routing"} {
+    global_route -end_incremental
+  }
+  if {$::balance_parasitics eq "global_routing"} {
+    estimate_parasitics -placement
+  }
+  estimate_parasitics -$::balance_parasitics
 }
 unset_case_analysis [get_ports scan_mode]
