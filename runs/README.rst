@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. One database, the fourth clock tree after one detailed-route iteration, has been through the whole sign-off (run first routed layout); its slack figures are sign-off's, with extracted parasitics.
+Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. Two databases have been through the whole sign-off, the fourth clock tree after one detailed-route iteration (run first routed layout) and the fifth tree routed to the router's end (run second routed layout); their slack figures are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,26 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - not routed
      - 15,329 (cells and taps)
      - 101,755
+   * - second routed layout (``second_route.rst``)
+     - ``8194a0b``, final steps of ``fd2281b``
+     - clock tree, global route, detailed route to the router's end, ECO attempt (ended out of memory), final database, GDS, ``signoff run`` in full: SIGNOFF FAIL
+     - -12.0 (sign-off, SS, 10 endpoints)
+     - -45.7 (sign-off, SS)
+     - -62.9 (sign-off, FF, 1,780 endpoints); -52.0 (SS)
+     - 0 after the extra iterations
+     - 2 (router, Lef58EolKeepOut on M4); sign-off ``drc`` and ``lvs`` pass
+     - 15,448.9 (sign-off)
+     - 104,666 (after global route)
+   * - sixth clock tree, form c (``sixth_clock_tree.rst``)
+     - ``b4ed9c8``
+     - clock tree, hold repair, global route with balance and repair
+     - -42.9 (func, slow, clk_half to clk_core, global-route estimate); -0.4 (the hook's own count)
+     - -0.5 (the hook's own count)
+     - -21.6 (fast, func); -4.8 (fast, shift)
+     - 0 after the extra iterations
+     - SIXTH_ROUTE
+     - not read
+     - 99,697
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 
@@ -242,3 +262,27 @@ Worst slack per pair of clocks after the fifth clock tree's global route (commit
      - setup 1984.4; hold -15.0 / 6.3
 
 At the slow corner hold misses within clk_core (-61.5 ps in ``func``, the divider register to ``scan_out[7]``; -32.5 ps in ``shift``) and within clk_qtr (-3.6 ps in ``func``, from the input ``nq_occ_data[92]``).
+
+Worst slack per pair of clocks after the sixth clock tree's global route (commit ``b4ed9c8``, form c, ``make slack-table`` on ``5_1_grt.odb``, global-route estimate), ps. Setup at the slow corner in ``func``; hold at the fast corner in ``func`` and, after the slash, in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch, capture
+     - clk_core
+     - clk_half
+     - clk_qtr
+   * - clk_core
+     - setup -0.4; hold -21.6 / -4.8
+     - setup 33.2; hold 17.5 / 58.7
+     - setup 754.1; hold 13.7 / 18.7
+   * - clk_half
+     - setup -42.9; hold 32.0 / 3.1
+     - setup 1364.3; hold -0.3 / -0.3
+     - setup 1736.6; hold 94.8 / no path
+   * - clk_qtr
+     - setup 230.2; hold 51.8 / 19.3
+     - no path
+     - setup 1984.3; hold -13.6 / 9.3
+
+At the slow corner in ``func`` the worst hold slacks are -5.8 ps (clk_core to clk_core) and -7.1 ps (clk_qtr to clk_qtr).

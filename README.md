@@ -4,43 +4,41 @@ Zincite-ECB is the egress credit balancer of a four-die switch package, for 64 o
 
 ![routed layout](runs/routed.png)
 
-The picture is the first routed layout (run first routed layout, the fourth clock tree of commit `3101fbf` after one iteration of the detailed router; M3 to M7 of the GDS, `make routed-image`). It is not clean: the router's violations stand in it. The placed picture of the fourth clock tree is `runs/placed.png`.
+The picture is the second routed layout (run second routed layout: the fifth clock tree of commit `8194a0b` routed to the detailed router's end; M3 to M7 of the GDS, `make routed-image`). The placed picture of the fourth clock tree is `runs/placed.png`.
 
 ## Targets and results
 
-Clock tree and global-route figures come from run fifth clock tree (commit `269b797`, second form), sign-off figures from run first routed layout (the fourth clock tree, commit `3101fbf`, routed by the steps of `e01b021`), earlier placement figures from the clean-clone CI run of commit `3a7020b` (run third placement) and bench figures from the CI run of `f7dee79`, unless the row says otherwise. The whole sign-off has been run once, on a layout whose detailed route was stopped after one iteration: its verdict is SIGNOFF FAIL, so nothing below is signed off.
+Sign-off figures come from run second routed layout (commit `8194a0b`, the fifth clock tree, routed to the router's end, final steps of `fd2281b`, no ECO), clock-tree and global-route figures from run sixth clock tree (commit `b4ed9c8`, form c, on the same placement), earlier placement figures from the clean-clone CI run of commit `3a7020b` (run third placement) and bench figures from the CI run of `f7dee79`, unless the row says otherwise. The whole sign-off has been run twice; its verdict on the second routed layout is SIGNOFF FAIL, so nothing below is signed off. The flow on `main` builds the sixth tree, which has been judged at global route but not yet routed in detail or signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off on the first routed layout: setup -48.5 ps in `func` at SS, 40 of 32,127 endpoints; fifth tree after global route and its repair: -12.3 ps (clk_half to clk_core), +0.4 ps within clk_core (global-route estimate) | first routed layout; fifth clock tree |
-| hold | no negative slack at either corner, both modes | sign-off on the first routed layout: -181.6 ps at FF (4,216 endpoints), -116.1 ps at SS, both modes, scan hops into the allocator's gated groups, and -46.6 ps on `scan_out[7]`; fifth tree at the global-route estimate: -115.7 ps (fast, `func`), -102.1 ps (fast, `shift`), with 8,232 hold cells | first routed layout; fifth clock tree |
-| size | about 50,000 cells; ceiling 100,000 | 89,225 after synthesis and 88,080 placed at `HIST_DEPTH` 24 (104,605 at 32); fifth tree 101,755 after global route; sign-off `size` passes (synthesised netlist) | third placement; fifth clock tree; first routed layout |
-| sweep | every word each 128 cycles | 128 (`bench_sweep_cycles`) | bench, all runs |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off on the second routed layout: setup -12.0 ps in `func` at SS, 10 of 32,127 endpoints (first layout -48.5); sixth tree at the global-route estimate: -0.4 ps within clk_core, -42.9 ps clk_half to clk_core | second routed layout; sixth clock tree |
+| hold | no negative slack at either corner, both modes | sign-off on the second routed layout, no ECO: -62.9 ps at FF (1,780 endpoints), -52.0 ps at SS, both modes, and -6.0 ps at FF on 8 outputs (first layout -181.6 ps, 4,216 endpoints); sixth tree at the global-route estimate: -21.6 ps (fast, `func`), -4.8 ps (fast, `shift`), with 6,611 hold cells | second routed layout; sixth clock tree |
+| size | about 50,000 cells; ceiling 100,000 | 89,217 after synthesis (sign-off `size` passes); 104,666 after the fifth tree's global route (routed layout); 99,697 after the sixth tree's global route | second routed layout; sixth clock tree |
+| sweep | every word each 128 cycles | 128 in every run (`bench_max_sweep_cycles`, sign-off `goals` passes) | second routed layout |
 | north grant latency | 9 core cycles | 9 | bench `latency` |
 | south grant latency | 13 core cycles | 9 (three-die word: 12 and 13) | bench `latency` |
 | outline | 4:1, 52% starting utilization | core 342.1 x 85.3 um; 50.8% at the floorplan, 54.7% placed, 60.0% after global route | third placement; fifth clock tree |
 | SLVT share | at most 25% of cells | 6.7% of 88,132 placed cells; 10.7% after global route | fourth clock tree; fifth clock tree |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | CI run of `f7dee79` |
 | coverage | 90% of lines and branches | 100% of 998 lines and 385 branches, two exclusions with reasons in `signoff/ecb.toml` | CI run of `f7dee79` |
-| insertion delay | 350 ps clk_core, 420 ps divided | fifth tree, placement parasitics: 378.0 ps clk_core, 368.1 (clk_half), 385.7 (clk_qtr), 403.2 (sh_clk port) at the slow corner; global-route estimate: 514.3 ps clk_core, 421.0 ps clk_qtr, 426.1 ps sh_clk (570 on the fourth tree) | fifth clock tree |
-| skew | 80 ps within a domain and across the synchronous clocks | fifth tree, placement parasitics: clk_core 90.7 ps, clk_half 17.6, clk_qtr 33.0 at the slow corner, clk_core to clk_half -97.2 ps; global-route estimate: clk_core 212.4 ps (321.4 on the fourth tree); sign-off on the first routed layout: clock slew up to 275.5 ps at TT (60 allowed) on 1,544 register clock pins, port skew 313 ps on the divider registers | fifth clock tree; first routed layout |
-| routing layers | signals M1 to M7 | signals set to M2 to M7, with capacity reduced to 0.5 on M2 and 0.4 on M3; fifth tree global route at zero overflow in 4.0 minutes (M2 54.1%, total 36.2%); first routed layout: one detailed-route iteration, 55,669 violations, 2,239 shorts in sign-off `lvs` | fifth clock tree; first routed layout |
-| static IR drop | 3% per rail | sign-off `ir` passes on the first routed layout (static, 16 pin shapes a rail on M9) | first routed layout |
+| insertion delay | 350 ps clk_core, 420 ps divided | sixth tree, global-route estimate, slow corner: 366.5 ps clk_core, 369.8 (clk_half), 365.6 (clk_qtr), 411.6 (`sh_clk` port); fifth tree on the same placement: 507.4, 431.3, 492.6, 473.7 | sixth clock tree |
+| skew | 80 ps within a domain and across the synchronous clocks | sixth tree, global-route estimate: clk_core 55.1 ps (slow), 58.0 (fast), clk_half 21.9, clk_qtr 25.0; clk_core to clk_half -95.1 ps, on the enable path into one clk_half gate; fifth tree: clk_core 193.1 ps. Sign-off on the second routed layout (fifth tree): register clock slew up to 299.9 ps at TT (60 allowed) on 877 pins, port skew 130 ps on one north register | sixth clock tree; second routed layout |
+| routing layers | signals M1 to M7 | signals set to M2 to M7, capacity 0.5 on M2 and 0.4 on M3; fifth tree routed to the router's end in 94 minutes at eight threads, 2 violations left (Lef58EolKeepOut at `u_rate`'s pins), 807,450 um of wire; sign-off `drc` and `lvs` pass | second routed layout |
+| static IR drop | 3% per rail | sign-off `ir` passes on the second routed layout (static, 16 pin shapes a rail on M9) | second routed layout |
 
 ## Status
 
 RTL freeze is declared at commit `f7dee79`: the RTL has not changed since commit `0affa14`, and from here on an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. CI runs coverage from this commit on.
 
-Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period; the clock tree stage with the divider registers at the end of scan chain 7, hold repaired with the kit's hold cells, and own trees below the small clock gates (fifth clock tree); global routing at zero overflow; a first routed GDS of the full block (run first routed layout, one detailed-route iteration) and one whole `signoff run` in both modes and at every corner on it, with its verdict (SIGNOFF FAIL) and every miss in `signoff/pending`, and its figures in `runs/signoff.csv`; the scan shift simulation through all nine chains (`make scan-sim`, passes on the fourth placement's and the fourth tree's global-route databases) and the four-state simulation (`make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
+Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage, with the sweep interval measured within one running epoch; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period; scan chains with the divider registers in the middle of chain 7, so that no chain starts or ends on a register clocked at the root; the clock tree stage with hold repaired with the kit's hold cells and own trees below the small clock gates, placed before the tree builder and balanced again on the global route's estimate (sixth clock tree); global routing at zero overflow; a detailed route to the router's end (run second routed layout, 2 violations left) and two whole `signoff run`s in both modes and at every corner, the second of them on that layout, with its verdict (SIGNOFF FAIL) and every miss in `signoff/pending`, and its figures in `runs/signoff.csv`; `[[allow]]` entries for the constant and unread port bits and `[[crossing]]` entries for the resets and the ring, with which structure and crossings pass; the scan shift simulation through all nine chains (`make scan-sim`, passes on this placement's `3_place.odb`) and the four-state simulation (`make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
 
 Open (the rows of `signoff/pending`, and the work behind them):
-- Sign-off on the first routed layout fails structure, crossings, routing, drc, lvs, slack, clocks, electrical and goals (run first routed layout). routing, drc and lvs (2,239 shorts) come from the detailed route stopped after one iteration; no layout has yet been routed to the router's end, and the ECO stage has not run on a routed database.
-- Clock tree: on routed wire the gated groups still arrive late. The fifth tree cut the spread of clk_core from 321 to 212 ps and the global route from 22.6 to 4.0 minutes, but insertion is 514 ps against 350 and hold misses by 115.7 ps at the fast corner (global-route estimate). The tree is balanced at placement parasitics and must be balanced against the global route's estimate. Sign-off also limits register clock slew to 60 ps at TT (1,544 pins over on the first layout) and the slew at the tree's leaves (480 ps against 320).
-- Scan chain 7 ends on the divider registers, which sign-off then counts as port registers (port skew 313 ps, output hold -46.6 ps on `scan_out[7]`); the chain is to end on a register of the tree.
-- The configuration needs `[[allow]]` entries, with reasons, for 37 constant outputs and 183 unread inputs, and `[[crossing]]` entries for the resets, the ring handshake and the ring's configuration registers.
-- The goal `bench_max_sweep_cycles` reads 1,271 against at most 128 in the sign-off run, while `bench_sweep_cycles` is 128; the runs `reset_min` and `ring_reset` give 1,271, the gap across the reset that each applies mid-run; whether the bench's measurement should restart at a reset is to be decided.
-- Setup: -48.5 ps at SS in sign-off (first layout); -12.3 ps clk_half to clk_core on the fifth tree at the global-route estimate.
-- Cells: 101,755 after the fifth tree's global route, above the 100,000 ceiling.
+- Sign-off on the second routed layout fails gatesim, routing, slack, clocks and electrical (drc and lvs failed there only on their stale pending rows, now removed). gatesim: the final netlist fails every run from two of the three random power-up states, with a north grant taken at cycle 2, before the core reset takes effect; the synthesised netlist passes (run second routed layout). The cause of the later errors is not yet traced.
+- The ECO stage does not work yet: in a new session the detailed router re-routes every net that has guides (2.47 million violations, 40 GB, ended by the out-of-memory killer). `make final` therefore takes the routed database as it is, and hold (-62.9 ps at FF) and setup (-12.0 ps at SS) are not repaired on the routed layout.
+- Clock tree: the sixth tree (run sixth clock tree) cuts clk_core's spread on the global route's estimate from 193 to 55 ps and fast hold from -74.5 to -21.6 ps, but insertion is 366.5 ps against 350, clk_half to clk_core setup is -42.9 ps at the slow corner, and it has not yet been routed in detail; register clock slew at TT (60 ps) and leaf-input slew (320 ps) are judged on the fifth tree only (877 and 199 pins over).
+- Routing: two Lef58EolKeepOut markers on M4 at the register file `u_rate`'s read-data pins.
+- Cells: 104,666 on the routed layout, above the 100,000 ceiling; 99,697 with the sixth tree after global route.
 - The restart rule for two core resets within one acknowledge round trip (specification, Core reset and restart) and review case C11 are open in the design.
 
 ## Building and testing
@@ -51,7 +49,8 @@ The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff
 |---|---|
 | `make ci` | the CI checks above |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, global and detailed placement under `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree with setup and hold repair, global route, detailed route, the ECO rounds on the routed database, and the final database and GDS; each stage runs again only when its inputs change |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree with setup and hold repair, global route with the tree's second balance, detailed route, and the final database and GDS from the routed database; each stage runs again only when its inputs change |
+| `make eco` | the ECO rounds on the routed database, written beside it (not yet working: its detailed route re-routes the whole block) |
 | `make signoff` | everything to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the report scripts and both simulations below, counted |
 | `make routed-image` | a picture of the final GDS's routing, M3 to M7 (`PYTHON_EXE` with the klayout module) |
 | `make report-timing` | setup and hold of the placed database at both corners, per clock pair, with and without the test controls held |
