@@ -152,11 +152,13 @@ foreach tree {clk_core clk_half clk_qtr} {
 }
 set ring [with_second_stages [serpentine [dict get $flops clk_ring] $strip_width $dbu] $second_stage]
 
+# the two divider registers join chain 7 below, so the shares count them
 set chains {}
 set total [llength $synchronous]
+set shared [expr {$total + [llength $dividers]}]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {($chain + 1) * $total / $chain_count}]
+  set end [expr {min($total, ($chain + 1) * $shared / $chain_count)}]
   while {$end < $total && [dict exists $second_stage [lindex $synchronous [expr {$end - 1}]]]} {
     incr end
   }
