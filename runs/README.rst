@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. Two databases have been through the whole sign-off, the fourth clock tree after one detailed-route iteration (run first routed layout) and the fifth tree routed to the router's end (run second routed layout); their slack figures are sign-off's, with extracted parasitics.
+Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. Three databases have been through the whole sign-off: the fourth clock tree after one detailed-route iteration (run first routed layout), and the fifth and the sixth trees routed to the router's end (runs second and third routed layout); their slack figures are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +163,19 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - -0.5 (the hook's own count)
      - -21.6 (fast, func); -4.8 (fast, shift)
      - 0 after the extra iterations
-     - SIXTH_ROUTE
+     - not routed at this row (run third routed layout)
      - not read
      - 99,697
+   * - third routed layout (``third_route.rst``)
+     - ``b4ed9c8``, final steps of ``fd2281b``, sign-off from ``9b0a85e``
+     - detailed route to the router's end, final database, GDS, ``signoff run`` in full: SIGNOFF FAIL
+     - -36.7 (sign-off, SS, 14 endpoints)
+     - -148.6 (sign-off, SS)
+     - -21.7 (sign-off, FF, 419 endpoints); -7.3 (SS)
+     - 0 after the extra iterations
+     - 0 (router, after its 7th iteration); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 15,106 (sign-off)
+     - 99,697 (after global route)
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 

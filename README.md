@@ -4,17 +4,17 @@ Zincite-ECB is the egress credit balancer of a four-die switch package, for 64 o
 
 ![routed layout](runs/routed.png)
 
-The picture is the second routed layout (run second routed layout: the fifth clock tree of commit `8194a0b` routed to the detailed router's end; M3 to M7 of the GDS, `make routed-image`). The placed picture of the fourth clock tree is `runs/placed.png`.
+The picture is the third routed layout (run third routed layout: the sixth clock tree of commit `b4ed9c8` routed to the detailed router's end with no violation left; M3 to M7 of the GDS, `make routed-image`). The placed picture of the fourth clock tree is `runs/placed.png`.
 
 ## Targets and results
 
-Sign-off figures come from run second routed layout (commit `8194a0b`, the fifth clock tree, routed to the router's end, final steps of `fd2281b`, no ECO), clock-tree and global-route figures from run sixth clock tree (commit `b4ed9c8`, form c, on the same placement), earlier placement figures from the clean-clone CI run of commit `3a7020b` (run third placement) and bench figures from the CI run of `f7dee79`, unless the row says otherwise. The whole sign-off has been run twice; its verdict on the second routed layout is SIGNOFF FAIL, so nothing below is signed off. The flow on `main` builds the sixth tree, which has been judged at global route but not yet routed in detail or signed off.
+Sign-off figures come from run third routed layout (the sixth clock tree, commit `b4ed9c8` on the placement of `8194a0b`, final steps of `fd2281b`, no ECO, sign-off from `9b0a85e`), clock-tree and global-route figures from run sixth clock tree (form c, global-route estimate), earlier placement figures from the clean-clone CI run of commit `3a7020b` (run third placement) and bench figures from the CI run of `f7dee79`, unless the row says otherwise. The whole sign-off has been run three times; its verdict on the third routed layout is SIGNOFF FAIL, so nothing below is signed off. Commit `9b0a85e` changes the scan chains' split by up to two flops a chain after that layout was placed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off on the second routed layout: setup -12.0 ps in `func` at SS, 10 of 32,127 endpoints (first layout -48.5); sixth tree at the global-route estimate: -0.4 ps within clk_core, -42.9 ps clk_half to clk_core | second routed layout; sixth clock tree |
-| hold | no negative slack at either corner, both modes | sign-off on the second routed layout, no ECO: -62.9 ps at FF (1,780 endpoints), -52.0 ps at SS, both modes, and -6.0 ps at FF on 8 outputs (first layout -181.6 ps, 4,216 endpoints); sixth tree at the global-route estimate: -21.6 ps (fast, `func`), -4.8 ps (fast, `shift`), with 6,611 hold cells | second routed layout; sixth clock tree |
-| size | about 50,000 cells; ceiling 100,000 | 89,217 after synthesis (sign-off `size` passes); 104,666 after the fifth tree's global route (routed layout); 99,697 after the sixth tree's global route | second routed layout; sixth clock tree |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off on the third routed layout: setup -36.7 ps in `func` at SS, 14 of 32,127 endpoints, in the pacer (second layout -12.0, first -48.5) | third routed layout |
+| hold | no negative slack at either corner, both modes | sign-off on the third routed layout, no ECO: -21.7 ps at FF (419 endpoints), -16.9 ps at TT, -7.3 ps at SS, both modes; output hold met (second layout -62.9 ps on 1,780 endpoints, first -181.6 ps on 4,216) | third routed layout |
+| size | about 50,000 cells; ceiling 100,000 | 89,217 after synthesis (sign-off `size` passes); 99,697 after the sixth tree's global route (104,666 with the fifth tree) | sixth clock tree; second routed layout |
 | sweep | every word each 128 cycles | 128 in every run (`bench_max_sweep_cycles`, sign-off `goals` passes) | second routed layout |
 | north grant latency | 9 core cycles | 9 | bench `latency` |
 | south grant latency | 13 core cycles | 9 (three-die word: 12 and 13) | bench `latency` |
@@ -23,27 +23,26 @@ Sign-off figures come from run second routed layout (commit `8194a0b`, the fifth
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | CI run of `f7dee79` |
 | coverage | 90% of lines and branches | 100% of 998 lines and 385 branches, two exclusions with reasons in `signoff/ecb.toml` | CI run of `f7dee79` |
 | insertion delay | 350 ps clk_core, 420 ps divided | sixth tree, global-route estimate, slow corner: 366.5 ps clk_core, 369.8 (clk_half), 365.6 (clk_qtr), 411.6 (`sh_clk` port); fifth tree on the same placement: 507.4, 431.3, 492.6, 473.7 | sixth clock tree |
-| skew | 80 ps within a domain and across the synchronous clocks | sixth tree, global-route estimate: clk_core 55.1 ps (slow), 58.0 (fast), clk_half 21.9, clk_qtr 25.0; clk_core to clk_half -95.1 ps, on the enable path into one clk_half gate; fifth tree: clk_core 193.1 ps. Sign-off on the second routed layout (fifth tree): register clock slew up to 299.9 ps at TT (60 allowed) on 877 pins, port skew 130 ps on one north register | sixth clock tree; second routed layout |
-| routing layers | signals M1 to M7 | signals set to M2 to M7, capacity 0.5 on M2 and 0.4 on M3; fifth tree routed to the router's end in 94 minutes at eight threads, 2 violations left (Lef58EolKeepOut at `u_rate`'s pins), 807,450 um of wire; sign-off `drc` and `lvs` pass | second routed layout |
-| static IR drop | 3% per rail | sign-off `ir` passes on the second routed layout (static, 16 pin shapes a rail on M9) | second routed layout |
+| skew | 80 ps within a domain and across the synchronous clocks | sixth tree, global-route estimate: clk_core 55.1 ps (slow), 58.0 (fast), clk_half 21.9, clk_qtr 25.0; clk_core to clk_half -95.1 ps, on the enable path into one clk_half gate (fifth tree: clk_core 193.1 ps). Sign-off on the third routed layout: port skew within its limit; register clock slew up to 127.7 ps at TT (60 allowed) on 92 of 15,606 pins (877 on the second layout) | sixth clock tree; third routed layout |
+| routing layers | signals M1 to M7 | signals set to M2 to M7, capacity 0.5 on M2 and 0.4 on M3; sixth tree routed to the router's end in 108 minutes at six threads, no violation left, 800,783 um of wire; sign-off `routing`, `drc` and `lvs` pass | third routed layout |
+| static IR drop | 3% per rail | sign-off `ir` passes on the third routed layout (static, 16 pin shapes a rail on M9) | third routed layout |
 
 ## Status
 
 RTL freeze is declared at commit `f7dee79`: the RTL has not changed since commit `0affa14`, and from here on an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. CI runs coverage from this commit on.
 
-Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage, with the sweep interval measured within one running epoch; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period; scan chains with the divider registers in the middle of chain 7, so that no chain starts or ends on a register clocked at the root; the clock tree stage with hold repaired with the kit's hold cells and own trees below the small clock gates, placed before the tree builder and balanced again on the global route's estimate (sixth clock tree); global routing at zero overflow; a detailed route to the router's end (run second routed layout, 2 violations left) and two whole `signoff run`s in both modes and at every corner, the second of them on that layout, with its verdict (SIGNOFF FAIL) and every miss in `signoff/pending`, and its figures in `runs/signoff.csv`; `[[allow]]` entries for the constant and unread port bits and `[[crossing]]` entries for the resets and the ring, with which structure and crossings pass; the scan shift simulation through all nine chains (`make scan-sim`, passes on this placement's `3_place.odb`) and the four-state simulation (`make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
+Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage, with the sweep interval measured within one running epoch; constraints for the `func` and `shift` modes; the flow through global placement with its floorplan check; the early constraint check on the placed database; placed timing within 5% of the period; scan chains with the divider registers in the middle of chain 7, so that no chain starts or ends on a register clocked at the root; the clock tree stage with hold repaired with the kit's hold cells and own trees below the small clock gates, placed before the tree builder and balanced again on the global route's estimate (sixth clock tree); global routing at zero overflow; a detailed route to the router's end with no violation left (run third routed layout) and three whole `signoff run`s in both modes and at every corner, the last on that layout, with its verdict (SIGNOFF FAIL) and every miss in `signoff/pending`; `[[allow]]` entries for the constant and unread port bits and `[[crossing]]` entries for the resets and the ring, with which structure and crossings pass; routing, drc, lvs, gatesim, equiv, rtl, ir and power pass on the third layout; the scan shift simulation through all nine chains (`make scan-sim`, passes on the placement of `8194a0b`) and the four-state simulation (`make xprop-sim`); the report scripts for clock tree, slack per clock pair, Vt share and utilization.
 
 Open (the rows of `signoff/pending`, and the work behind them):
-- Sign-off on the second routed layout fails gatesim, routing, slack, clocks and electrical (drc and lvs failed there only on their stale pending rows, now removed). gatesim: the final netlist fails every run from two of the three random power-up states, with a north grant taken at cycle 2, before the core reset takes effect; the synthesised netlist passes (run second routed layout). The cause of the later errors is not yet traced.
-- The ECO stage does not work yet: in a new session the detailed router re-routes every net that has guides (2.47 million violations, 40 GB, ended by the out-of-memory killer). `make final` therefore takes the routed database as it is, and hold (-62.9 ps at FF) and setup (-12.0 ps at SS) are not repaired on the routed layout.
-- Clock tree: the sixth tree (run sixth clock tree) cuts clk_core's spread on the global route's estimate from 193 to 55 ps and fast hold from -74.5 to -21.6 ps, but insertion is 366.5 ps against 350, clk_half to clk_core setup is -42.9 ps at the slow corner, and it has not yet been routed in detail; register clock slew at TT (60 ps) and leaf-input slew (320 ps) are judged on the fifth tree only (877 and 199 pins over).
-- Routing: two Lef58EolKeepOut markers on M4 at the register file `u_rate`'s read-data pins.
-- Cells: 104,666 on the routed layout, above the 100,000 ceiling; 99,697 with the sixth tree after global route.
+- Sign-off on the third routed layout misses slack (setup -36.7 ps at SS on 14 endpoints; hold -21.7 ps at FF on 419 endpoints, scan hops in the gated groups), clocks (register clock slew up to 127.7 ps at TT on 92 pins, below a window gate's tree), electrical (154 pins over 320 ps at SS on data nets and port buffers; the clock gates' SE pins at TT, fed by the scan enable tree) and record (`runs/signoff.csv` holds the second layout's figures until the next run with `--record`).
+- The ECO stage does not work yet: in a new session the detailed router re-routes every net that has guides (run second routed layout: 2.47 million violations, 40 GB, ended by the out-of-memory killer). `make final` takes the routed database as it is, so the last setup and hold misses are not repaired.
+- gatesim failed on the second routed layout's final netlist from two random power-up states (a north grant taken at cycle 2, before the core reset takes effect, and later errors not traced) and passes on the third; the cause is not known.
+- Clock tree: insertion 366.5 ps against 350 and setup from clk_half to clk_core -42.9 ps at the global-route estimate (run sixth clock tree); the clock report on the routed layout has not been read.
 - The restart rule for two core resets within one acknowledge round trip (specification, Core reset and restart) and review case C11 are open in the design.
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants,coverage`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 46 minutes on eight threads (clean clone of `7ccbdc3`: 3 passed, 0 failed).
+The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants,coverage`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 19 minutes on eight threads (clean clone of `9b0a85e`: 3 passed, 0 failed).
 
 | command | what it does |
 |---|---|
