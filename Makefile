@@ -17,7 +17,7 @@ ORFS = taskset -c $(CPUS) \
 
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/flow.sdc flow/synth.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/gate_clusters.tcl flow/supply_connect.tcl
+PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/scan_enable_tree.tcl flow/gate_clusters.tcl flow/supply_connect.tcl
 CTS_INPUTS = flow/config.mk flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/tree_balance.tcl \
 	flow/gate_clusters.tcl flow/gate_trees.tcl flow/tree_constraints.tcl flow/hold_repair.tcl constraints/flow.sdc
 ROUTE_INPUTS = flow/config.mk flow/route.mk flow/grt_layers.tcl flow/global_route_repair.tcl
@@ -27,10 +27,11 @@ FINAL_INPUTS = flow/config.mk flow/final_report.tcl
 # before it, has changed, or when its database is missing. The hash holds the previous
 # stamp's content and paths relative to the checkout, so another checkout of the same
 # commit with the same build results finds them up to date.
-# $(call stage,NAME,PREVIOUS,INPUTS,DATABASE,COMMAND)
+# SETTINGS are the stage's own settings in this Makefile, hashed with its inputs.
+# $(call stage,NAME,PREVIOUS,INPUTS,DATABASE,COMMAND[,SETTINGS])
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( (echo "$(DONT_USE)"; $(if $(2),cat $(STAMPS)/$(2);) sha256sum $(3)) | sha256sum | cut -c1-16); \
+	@hash=$$( (echo "$(DONT_USE)"; $(if $(6),echo "$(6)";) $(if $(2),cat $(STAMPS)/$(2);) sha256sum $(3)) | sha256sum | cut -c1-16); \
 	if [ -f $(RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): up to date"; \
 	else \
@@ -69,17 +70,20 @@ grt: cts
 		&& cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_balanced.odb)
 
 # hold on the global route's estimate, the fast corner first, each corner in a session of
-# its own, to 10 ps above the limit to cover the estimate's error against extraction; the
-# detailed route then starts from its 5_1_grt.odb
+# its own, to a margin above the limit that covers the estimate's error against extraction
+# (a margin of 10 ps left +2.0 ps at FF on the fourth routed layout) and the 4 to 6 ps that
+# hold inside a block can read worse in flat timing at the die; the detailed route then
+# starts from its 5_1_grt.odb
+GRT_HOLD_MARGIN = 15
 GRT_HOLD_INPUTS = flow/config.mk flow/grt_hold.tcl flow/tree_constraints.tcl constraints/flow.sdc
 GRT_HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast \
-		CORNERS=fast GRT_HOLD_MARGIN=10 HOLD_INPUT=5_1_grt_balanced.odb HOLD_OUTPUT=5_1_grt_hold_fast.odb && \
+		CORNERS=fast GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) HOLD_INPUT=5_1_grt_balanced.odb HOLD_OUTPUT=5_1_grt_hold_fast.odb && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_slow \
-		CORNERS=slow GRT_HOLD_MARGIN=10 HOLD_INPUT=5_1_grt_hold_fast.odb HOLD_OUTPUT=5_1_grt_hold.odb && \
+		CORNERS=slow GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) HOLD_INPUT=5_1_grt_hold_fast.odb HOLD_OUTPUT=5_1_grt_hold.odb && \
 	cp $(RESULTS)/5_1_grt_hold.odb $(RESULTS)/5_1_grt.odb
 
 grt-hold: grt
-	$(call stage,grt-hold,grt,$(GRT_HOLD_INPUTS),5_1_grt_hold.odb,$(GRT_HOLD))
+	$(call stage,grt-hold,grt,$(GRT_HOLD_INPUTS),5_1_grt_hold.odb,$(GRT_HOLD),margin $(GRT_HOLD_MARGIN))
 
 route: grt-hold
 	$(call stage,route,grt-hold,$(ROUTE_INPUTS),5_route_drt.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
@@ -104,7 +108,7 @@ eco: route
 				ECO_OUTPUT=$(RESULTS)/5_eco_$$1.odb || exit 1; \
 			input=$(RESULTS)/5_eco_$$1.odb; \
 		done; \
-		cp $$input $(RESULTS)/5_eco.odb && cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb)
+		cp $$input $(RESULTS)/5_eco.odb && cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb,rounds $(ECO_ROUNDS))
 
 # the ECO stage of incremental routing, kept for its trials (run ECO stage): its detailed
 # route in a new session walked the whole block, so it is not in the path

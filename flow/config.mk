@@ -36,6 +36,7 @@ export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
 # clock tree; timing repair runs in the hook, after the constraints are read again

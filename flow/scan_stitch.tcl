@@ -3,6 +3,7 @@ set strip_width 5.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 # the clock tree of a flop: follow its clock net back through clock gates to a port or a
 # divider multiplexer
@@ -41,11 +42,6 @@ proc clock_tree {iterm} {
       error "scan stitch: clock of [[$iterm getInst] getName] comes from [$inst getName] ($master_name)"
     }
   }
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # the flop that the QN net of a flop feeds directly or through one inverter or buffer
@@ -177,22 +173,6 @@ foreach tree [dict keys $flops] {
       dict set second_stage $inst [lindex $next 0]
     }
   }
-}
-
-# serpentine order: strips of strip_width from west to east, alternately up and down
-proc serpentine {insts strip dbu} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [center $inst] x y
-    set column [expr {int($x / ($strip * $dbu))}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
 }
 
 # the same order over runs of registers under one clock gate: runs by the serpentine
@@ -350,53 +330,6 @@ foreach chain $chains {
   incr index
 }
 
-# scan enable tree: buffering for slew alone strings the 15,000 SE pins on one chain of
-# buffers 40 deep, so two levels of buffers each serve a compact run of the serpentine
-proc add_buffer {block master name loads} {
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    lassign [center [$iterm getInst]] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-  return [$buffer findITerm A]
-}
-
-set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} {
-    dict set loads [$iterm getInst] $iterm
-  }
-}
-set level 0
-foreach {group_size master strip} {32 BUFx4_ASAP7_75t_L 5.0 24 BUFx8_ASAP7_75t_L 40.0} {
-  incr level
-  set inputs {}
-  set ordered [serpentine [dict keys $loads] $strip $dbu]
-  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
-    set group {}
-    foreach inst [lrange $ordered $first [expr {$first + $group_size - 1}]] {
-      lappend group [dict get $loads $inst]
-    }
-    set input [add_buffer $block [$db findMaster $master] "scan_enable_${level}_[llength $inputs]" $group]
-    lappend inputs $input
-  }
-  set loads {}
-  foreach iterm $inputs {
-    dict set loads [$iterm getInst] $iterm
-  }
-  puts "scan enable level $level: [llength $inputs] buffers"
-}
-foreach iterm $inputs {
-  $iterm connect $scan_enable
-}
+# scan enable tree for global placement; it is built again from the placed positions
+# after global placement (scan_enable_tree.tcl)
+scan_enable_tree_build $block [scan_enable_net $block] $scan_enable_placement_plan
