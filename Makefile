@@ -70,11 +70,10 @@ grt: cts
 		&& cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_balanced.odb)
 
 # hold on the global route's estimate, the fast corner first, each corner in a session of
-# its own, to a margin above the limit that covers the estimate's error against extraction
-# (a margin of 10 ps left +2.0 ps at FF on the fourth routed layout) and the 4 to 6 ps that
-# hold inside a block can read worse in flat timing at the die; the detailed route then
-# starts from its 5_1_grt.odb
-GRT_HOLD_MARGIN = 15
+# its own, to 10 ps above the limit to cover the estimate's error against extraction; the
+# detailed route then starts from its 5_1_grt.odb. A margin of 15 ps doubled the hold cells
+# (1,755) and left setup at -123.9 ps on the slow corner's estimate, against -88.1 ps at 10
+GRT_HOLD_MARGIN = 10
 GRT_HOLD_INPUTS = flow/config.mk flow/grt_hold.tcl flow/tree_constraints.tcl constraints/flow.sdc
 GRT_HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_hold_fast \
 		CORNERS=fast GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) HOLD_INPUT=5_1_grt_balanced.odb HOLD_OUTPUT=5_1_grt_hold_fast.odb && \
