@@ -511,3 +511,230 @@ Timing budgets
 A south output timed from a clk_core register would have 1.111 - 1.100 - 0.033 = -0.022 ns before its clock-to-output, so the south ports are timed from the forwarded ``sh_clk`` (review case R10).
 
 Timing through the macros rests on their typical Liberty with a 10% derate and is an estimate.
+
+Test plan
+---------
+
+The block is verified by the self-checking testbench ``ecb_tb`` and its reference model, by the checks of the ``signoff`` command on the RTL and the netlists, by the two protocol models, and by two simulations of the project's own. The testbench plays the buffer manager, the adapter with the three remote dies behind a link of 36 core cycles each way, and the ring host. The reference model follows every visit of the sweep and predicts its grant word from the depths, ledgers, local counts, buckets, weights, pause and eligibility of this specification. Where the timing of a report, an acknowledge or a register write leaves more than one outcome open, every such outcome is accepted, and any other fails the run.
+
+The testbench has twelve runs, the bench entries of ``design.json``. Sign-off names each after its plus-argument: ``test=workload``, ``test=backpressure``, ``test=core_reset``, ``test=ring_reset``, ``test=reset_min``, ``test=ring_config``, ``test=window``, ``test=ledger``, ``test=local``, ``test=bucket``, ``test=restart_twice`` and ``test=remote_restart``. The testbench also accepts ``test=latency`` and ``test=clocks``, which sign-off does not run. Their checks open ``test=local`` and ``test=reset_min`` instead, so that the list stays within the twelve runs that sign-off accepts.
+
+These checks are made in every run:
+
+* every north grant is presented exactly in cycle 9 of its visit, in grant order, and matches the predicted word (in ``test=backpressure``, in any later cycle, in order)
+* every ``sh_tx`` flit is checked at its clk_half edge for the packer's die order, its entry count and its entries' sequence numbers
+* from the 7th clk_core edge after ``rst_core_n`` falls, ``nc_qtr_phase`` is low until ``P``, ``nc_gnt_valid``, ``nc_pause_ready``, ``sh_tx_valid`` and ``sh_rx_ready`` until ``S``, and ``nq_occ_ready`` until the marker is accepted, while ``rw_ready`` and ``re_valid`` are low in a ring reset
+* a ``valid`` holds its data until the transfer, and ``sh_tx`` and ``sh_rx_ready`` change only at ``sh_clk`` edges, ``nq_occ_ready`` only at clk_qtr edges
+* after each core reset, ``sh_clk`` and ``nc_qtr_phase`` keep the phase given by ``P``, and the restart marker is presented in cycle ``S``
+* every ring reply is compared with the registers as written, and ``STATUS`` with the window entries that the grants and reports allow
+* the largest interval between two visits of one word is printed as ``FIGURE sweep_cycles``.
+
+States below are those of run fourth routed layout, which was built from commit ``d0123fe``, whose testbench and RTL are unchanged since. They come from its whole sign-off (bench, gatesim, coverage, mutants, equiv, rtl and crossings pass), from ``make scan-sim`` on its final database and from ``make xprop-sim``. The protocol models are from ``make model`` on commit ``824bfe7`` (four threads, the state counts of section Results). "Partial" means that the run covers the requirement except for what its row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 48 16
+
+   * - requirement
+     - run or script
+     - what is checked
+     - state
+   * - core reset alone, in mid-traffic
+     - ``test=core_reset``
+     - Reset after 1,300 cycles of traffic on all four dies, with grants outstanding north and south and a pause and a local report offered across it. Nothing is accepted in reset, and after the restart every word of ports 0 to 15 is granted again. The restart number survives the reset in every run with a second core reset.
+     - passed
+   * - ring reset alone, in mid-traffic
+     - ``test=ring_reset``
+     - Ring resets during an incoming packet (the packet is lost), while the core side performs a write (either value may result), and alone in traffic after ``STATUS`` shows every remote die acknowledged. The core registers read back unchanged, and grants go on.
+     - passed
+   * - access in the first cycle after a core reset ends
+     - every run with a core reset, ``test=core_reset``, ``test=ring_reset``
+     - The marker in cycle ``S``, the first ``sh_rx`` flit at edge ``S + 2`` and the first local report at the first clk_qtr edge after ``nq_occ_ready`` rises. ``test=core_reset`` has a pause taken at edge ``S + 1`` and a ring write started at ``S``, and ``test=ring_reset`` a ring read started at ``S``. Both ring accesses may be answered with status 0 or 1.
+     - passed (the pause at ``S + 1`` is one transfer in one run)
+   * - access in the first cycle after a ring reset ends
+     - ``test=ring_reset``, ``test=reset_min``
+     - A packet is offered within two clk_ring cycles of the release and its reply is checked. The interface specification gives no edge at which ``rw_ready`` must rise, so the cycle of acceptance is not judged.
+     - partial
+   * - resets at their minimum length, alone and together
+     - ``test=reset_min``
+     - The run starts with ``rst_core_n`` low for 16 clk_core cycles and ``rst_ring_n`` for 4 clk_ring cycles. It then gives twelve core resets of 16 cycles, a ring reset of 4 cycles alone, and both together.
+     - passed
+   * - from a random start state
+     - sign-off ``gatesim``, ``make xprop-sim``
+     - Every run, ``test=reset_min`` included, on the synthesized and the final netlist from three random starts and from all ones. The four-state simulation releases both resets at their minimum lengths from an unknown state. On the RTL the bench starts from Verilator's zero state.
+     - passed
+   * - reset in each cycle of a transfer between clocks
+     - ``test=reset_min``, ``test=ring_reset``
+     - A 16-cycle core reset asserted in each of the two core cycles of an ``sh_rx`` and of an ``sh_tx`` transfer and in each of the four of an ``nq_occ`` transfer. A core reset as the ring node raises its request (read and write), a ring reset while the core side performs an access, and ring accesses in a core reset.
+     - partial: the ring to core handshake is hit at those points only, not in each cycle
+   * - divider phase after reset
+     - ``test=reset_min`` (the checks of ``test=clocks``), every run, ``make xprop-sim``
+     - Core resets of 16, 20 and 37 cycles. After each core reset of every run: ``sh_clk`` low, high, low in cycles ``P - 3`` to ``P - 1`` and high in every cycle ``P + 2k``, ``nc_qtr_phase`` high in exactly the cycles ``P + 4k``, and ``P`` within 64 cycles of the release. The same runs pass on both netlists. In the four-state simulation ``sh_clk`` and ``nc_qtr_phase`` are known from edge ``R``.
+     - passed (edge ``R`` is internal and only bounded)
+   * - sustained workload and its throughput
+     - ``test=workload``
+     - All 64 ports enabled at 600 to 1,200 bytes per 64 cycles, arrivals on every die, pause and credit returns. Over 2,560 cycles after 1,200 of warm-up the grant rate is printed against the pacer's (873.5 of 911.4 bytes a cycle, 95.8%). The run fails when grants exceed the pacer and the bursts, and has no lower bound.
+     - partial: no lower bound
+   * - activity for power
+     - sign-off ``power`` on ``test=workload``
+     - 76.51 mW at TT. The activity covers the whole run (15,212 ns, reset, initialization and warm-up included), because the power table of ``signoff/ecb.toml`` names no window. The window that the run prints (``FIGURE workload_from_ns``, ``workload_to_ns``) is not applied.
+     - passed (window not applied)
+   * - every word each 128 cycles
+     - every run, sign-off ``goals``
+     - ``FIGURE sweep_cycles`` from every run, held to at most 128 as ``bench_max_sweep_cycles``. The north grants in cycle 9 tie each visit to cycle ``S + 128*k + w``.
+     - passed, 128
+   * - grant latency, 9 north and 13 south
+     - ``test=local`` (the checks of ``test=latency``, first), sign-off ``goals``
+     - 24 isolated grants, six to each die, on odd and even words, and four words that grant to all three remote dies. The north latency must be 9 and the isolated south latency at most 13. The figures are held to 9 and 13.
+     - passed (9 and 9, three-die words 8 to 13, printed and not judged)
+   * - flow control, ``nc_gnt`` and ``sh_tx``
+     - ``test=backpressure``, ``test=remote_restart``
+     - ``nc_gnt_ready`` and ``sh_tx_ready`` low at random for 3,000 cycles, and ``sh_tx_ready`` held low through three die restarts so that the TX queues fill. Nothing is lost or reordered, die 0 is ineligible when the output buffer is full, and ``sh_tx`` is never idle while an entry is queued.
+     - passed
+   * - flow control, ``nc_pause``, ``nq_occ``, ``sh_rx``
+     - ``test=workload``, ``test=backpressure``, ``test=ledger``, every run
+     - Pause vectors at random, each applied from the word in cycle 5 two cycles after its transfer, and ``nc_pause_ready`` high after ``S``. ``nq_occ_ready`` low until the marker is accepted and high after it. A report in every flit fills the report queue and lowers ``sh_rx_ready``, which must not stay low for 64 cycles without a report or return accepted.
+     - passed
+   * - flow control, ring
+     - ``test=ring_config``
+     - ``re_ready`` low on a third of the cycles. The node takes no packet before the previous one has left, and a word on ``re_`` holds until its transfer.
+     - passed
+   * - restart exchange
+     - ``test=core_reset``, ``test=ring_config``, ``test=restart_twice``, ``test=remote_restart``, ``test=ring_reset``, message model
+     - The marker, restart flits started by the first ``DIE_MAP`` write, acknowledges, and each word reported once after the restart. Flits of an unmapped die, of type 3, before the acknowledge, and a second acknowledge are discarded. Two core resets within one acknowledge round trip, and a third under a restart number of 128. Restarts of one remote die (below, cases C11 and P1 to P7).
+     - passed
+   * - register ring
+     - ``test=ring_config``, every run
+     - Reset values, fifteen unknown addresses (status 2), hop-count forwarding, responses passing through, every register written and read, status 1 in core reset.
+     - passed
+   * - scan shift through every chain
+     - ``make scan-sim DB=...``
+     - A pattern and its inverse through each of the nine chains of the database's netlist, compared bit by bit at ``scan_out``: eight chains of 1,964 or 1,965 flops and chain 8 of 69 clk_ring flops. Shift only, with no capture cycle.
+     - passed on the final database
+   * - four-state simulation
+     - ``make xprop-sim``
+     - The RTL in Icarus through both resets at their minimum lengths and one transfer on every port. Nineteen signals, the control outputs and both sides of the ring handshake, are known from edge ``R`` or from the ring release. Its acknowledges carry restart number 0 and are ignored, so ``STATUS`` bits 3:1 stay clear.
+     - passed, RTL only
+   * - protocol models
+     - ``make model``
+     - The checks of section Protocol models, on ``model/link.m`` and ``model/ledger_pipe.m``.
+     - passed (3,725,252 and 2,097,073 states)
+   * - gate-level simulation
+     - sign-off ``gatesim``
+     - All twelve runs on the synthesized and the final netlist, each from three random starts and all ones, with cells from their Liberty and no delay. No run has timing annotation.
+     - passed, 24 of 24
+   * - equivalence
+     - sign-off ``rtl`` and ``equiv``
+     - Synthesized netlist against the RTL, and final against synthesized netlist: every output, register, clock, reset and macro input, with ``scan_en`` and ``scan_mode`` at 0. ``scan_out`` is not compared and is covered by the scan shift simulation.
+     - passed
+   * - clock-domain crossings
+     - sign-off ``crossings``
+     - Structure in ``func`` against the crossing entries of ``signoff/ecb.toml``: the two reset synchronizers, the three ``ecb_sync`` (request, acknowledge, ``core_ready``) and the held ring data. Data stability is left to ``test=ring_reset`` and ``test=ring_config``. Shift mode is not searched.
+     - passed
+   * - mutants
+     - sign-off ``mutants`` (also ``make ci``)
+     - 30 of 30 over all modules and 19 of 20 in control logic. The survivor changes ``nc_qtr_phase`` only in the first six edges of a core reset, which the interface specification leaves free.
+     - passed
+   * - coverage
+     - sign-off ``coverage`` (also ``make ci``)
+     - 1,039 of 1,039 lines and 398 of 398 branches, with two exclusions whose reasons are in ``signoff/ecb.toml``.
+     - passed
+
+Review findings
+~~~~~~~~~~~~~~~
+
+Each finding of the design review is covered as follows. The review names two runs that sign-off does not run: ``test=clocks`` (R6) is the first part of ``test=reset_min``, and ``test=latency`` (R13, C7) is the first part of ``test=local``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 38 16
+
+   * - cases
+     - run or model
+     - what is checked
+     - state
+   * - R1, C3, C4, S3
+     - ``test=window``, message model
+     - One die winning every word, and classes going to dies 1, 2, 3 and 1. With its reports held back each die alone stops at 48 entries and two dies at 72 (``STATUS``). The window is empty once every grant is reported. The model covers a full window and the span rule.
+     - passed
+   * - R2, S2
+     - ``test=ledger``, pipeline model
+     - ``REPORT_HWM`` with a report every 4 cycles. Under a report in every flit no word waits over 256 cycles for a grant to die 1. The model asserts one write per edge and no word losing its slot in two sweeps running.
+     - passed
+   * - R3, R4
+     - ``test=ledger``, pipeline model
+     - Reports of words 40, 56 and 72 landing from 14 cycles before to 13 after their visits. The reference model accepts only a depth and a ledger word from the same side of each report. The pipeline model covers the adjustment.
+     - passed
+   * - R5, S4, S5, C8
+     - ``test=local``
+     - Shallow local traffic, reports landing in cycles 0 to 3 of a visit, reports four sweeps apart on a queue of 400 credits, and a full local count handing the class to die 2.
+     - passed
+   * - R6, R7
+     - ``make xprop-sim``, ``test=reset_min``
+     - As in the divider and transfer rows above.
+     - passed
+   * - R8
+     - sign-off ``slack``, ``make scan-sim``
+     - Hold in ``shift`` at FF (+2.0 ps on the fourth routed layout), and the chains shift.
+     - passed
+   * - R9
+     - floorplan check in ``make ci``, sign-off ``placement`` and ``routing``
+     - Utilization, keep-outs and macro orientation at placement, and a route without violation.
+     - passed
+   * - R10
+     - sign-off ``sdc`` and ``slack``
+     - The ``sh_`` ports are timed from ``sh_clk``. Output hold at FF is +12.7 ps (``sh_tx_flit[47]``).
+     - passed
+   * - R11, R12, C2
+     - ``test=bucket``
+     - Four classes on a bucket just above one credit, and one class at 100 Gb/s, granted 98.7 Gb/s within the pacer's rate. Credit returns lift buckets above the burst, and a bucket saturated by returns drains in full.
+     - passed
+   * - R13, C7
+     - ``test=local``
+     - As in the latency row above.
+     - passed
+   * - S1, C1, C6
+     - ``test=core_reset``, ``test=ring_config``, message model
+     - As in the restart row above. ``DIE_MAP`` 0x1b swaps physical dies 1 and 3, and a second write is ignored.
+     - passed
+   * - C5, M2
+     - message model
+     - A report retiring a grant of another word, and the span rule.
+     - passed
+   * - C9
+     - none
+     - The pipeline model holds the slot parity rule only and has no ``u_occ``. The reference model does not let a reservation of the slot of ``w - 7`` make a die ineligible, but no run builds that case, and the timing of two macros at one edge cannot show in a zero-delay simulation.
+     - not covered
+   * - C10
+     - ``test=ring_reset``
+     - A ``RATE_WRITE`` in a core reset is answered with status 1. The rate is written again before its port is enabled, so either outcome is allowed.
+     - passed, outcome free
+   * - C11, P1, P2, P5
+     - ``test=remote_restart``, message model
+     - As given in the design review (Review of the restart protocol).
+     - passed
+   * - M1
+     - ``test=restart_twice``, message model
+     - An acknowledge of the first restart arriving after the second has started is ignored.
+     - passed
+   * - P3
+     - ``test=ring_reset``
+     - As given in the design review (Review of the restart protocol). The case that the host rule excludes is not driven, and the message model has no reused number.
+     - partial
+   * - P4
+     - message model
+     - No credit return of a grant made before the latest restart is applied. A die that holds a return back is not modelled, and no run sends one.
+     - partial
+   * - P6
+     - ``test=remote_restart``
+     - A request before the first ``DIE_MAP`` write is discarded. No run makes the first ``DIE_MAP`` write land at a clk_half edge.
+     - partial
+   * - P7
+     - ``test=ring_config``
+     - ``DIE_MAP`` 0x1d: ``STATUS`` bits 3:1 read 011, and only physical dies 1 and 3 are granted.
+     - passed
+
+What is not run
+~~~~~~~~~~~~~~~
+
+No run judges the workload's throughput from below, and power takes its activity from the whole workload run rather than its measured window. The window fractions of section Window size (about 80% and 53%) are estimates that no run checks. ``test=window`` prints the fraction of visits that carry a remote grant, which also loses the words whose write slot a report takes. The ring to core handshake is not reset in each of its cycles. Review case C9 has no run, and cases P3, P4 and P6 are covered in part. The bench on the RTL starts from a zero state, and random starts are left to the netlists. No gate-level run has delays, the four-state simulation runs on the RTL alone, and the scan simulation shifts without a capture cycle. No multicycle path is used, so none needs an assertion.
