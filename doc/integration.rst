@@ -3,7 +3,7 @@ Zincite-ECB integration notes
 
 Zincite-ECB is placed on each scheduler die as a hard block, ``ecb``, eight times, one block for every 64 of the package's ports. Its long north edge faces the buffer manager, its long south edge faces the die-to-die adapter, and the register ring runs in at the west edge and out at the east edge, so neighbouring blocks can be chained side by side. ``make handoff`` builds the views into ``build/handoff/``: the GDS, the LEF abstract, a Liberty timing model for each corner, the gate-level netlist, the extracted parasitics (SPEF) for each corner, the sign-off constraints and the pin order.
 
-The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The other figures below are from the fourth routed layout, where a figure is measured: from its final database, from its sign-off on the extracted parasitics, or from the project's clock report on those parasitics. That layout is not signed off. Its sign-off verdict is SIGNOFF OPEN, with the electrical check open (section Test).
+The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The measured figures below come from the final database, from its sign-off on the extracted parasitics, or from the project's clock report on those parasitics. Clock, slack and drop figures are from the fifth routed layout, the final one. Port slacks and chain lengths are from the fourth routed layout, which has the same floorplan, pin script and scan stitch, and each table says so. Its pin positions equal the fifth routed layout's at every one of the 810 pins.
 
 Outline
 -------
@@ -286,30 +286,30 @@ Clocks
    * - clk_core
      - 1.111 ns
      - ``clk_core`` pin, mid north
-     - 336.5, 248.9
-     - 305.9, 241.5, 207.7
+     - 332.0, 249.7
+     - 303.7, 240.6, 207.5
    * - clk_half
      - 2.222 ns
      - divider beside the clk_core entry
-     - 339.5, 223.0
-     - 321.5, 247.1, 206.5
+     - 350.7, 233.7
+     - 326.7, 252.2, 211.5
    * - clk_qtr
      - 4.444 ns
      - divider beside the clk_core entry
-     - 322.9, 199.5
-     - 305.4, 230.6, 189.7
+     - 322.2, 202.2
+     - 304.4, 230.1, 189.7
    * - ``sh_clk``
      - 2.222 ns
      - clk_half at the ``sh_clk`` pin, mid south
-     - 356.5, 226.0
+     - 352.3, 229.0
      -
    * - clk_ring
      - 10 ns
      - ``clk_ring`` pin, north end of the west edge
-     - 84.1, 57.2
-     - 80.2, 62.9, 54.1
+     - 82.9, 57.1
+     - 78.0, 61.4, 53.0
 
-Insertion is the largest clock latency at a register from the clock pin, from the project's clock report on the extracted parasitics of the fourth routed layout. For ``sh_clk`` it is the arrival at the ``sh_clk`` pin. The mean at the port registers, from the sign-off's clocks check, is the reference of the port budgets.
+Insertion is the largest clock latency at a register from the clock pin, from the project's clock report on the extracted parasitics of the fifth routed layout. For ``sh_clk`` it is the arrival at the ``sh_clk`` pin. The mean at the port registers, from the sign-off's clocks check, is the reference of the port budgets.
 
 clk_core enters at the middle of the north edge and drives one root buffer beside the pin. The die's tree must take the ``clk_core`` pin as a sink with the insertion delay above, so that the die's registers on the north interface are clocked together with the block's port registers. The port budgets assume that alignment. A die register clocked earlier or later than the mean at the port registers takes the difference out of the 450 ps on one side and adds it on the other. The block's analysis drove ``clk_core`` from a ``BUFx4_ASAP7_75t_L`` with an ideal input, which gave a transition at the pin of 16.6 ps at SS and 9.3 ps at FF. A slower transition from the die adds delay at the root buffer and shifts every figure in the table.
 
@@ -329,20 +329,20 @@ The model serves for the die's floorplan, clock tree and repair, and it agrees w
 .. list-table::
    :header-rows: 1
 
-   * - block's own sign-off, fourth routed layout
+   * - block's own sign-off, fifth routed layout
      - SS
      - TT
      - FF
    * - setup slack, functional mode
-     - +8.8 ps
-     - +260.7 ps
-     - +358.2 ps
+     - +7.3 ps
+     - +261.3 ps
+     - +354.0 ps
    * - hold slack, functional and shift modes
-     - +18.8 ps
-     - +14.3 ps
-     - +2.0 ps
+     - +6.2 ps
+     - +6.6 ps
+     - +1.2 ps
 
-Hold inside an ASAP7 block can read 4 to 6 ps worse in flat timing than in the block alone. The fourth routed layout's hold margin at FF is 2.0 ps, less than that, so a flat run of the die can show hold misses of up to about 4 ps inside the block at FF. Such a miss is the block's and is to be reported to it, not repaired by the die inside the outline. The die must keep, on every path into or out of the block timed with the model, a slack of at least the tolerance above on setup and on hold, and a further 6 ps on hold, so that the same paths still pass in flat timing.
+Hold inside an ASAP7 block can read 4 to 6 ps worse in flat timing than in the block alone. The fifth routed layout's hold margin at FF is 1.2 ps, less than that, so a flat run of the die can show hold misses of up to about 5 ps inside the block at FF. Such a miss is the block's and is to be reported to it, not repaired by the die inside the outline. The die must keep, on every path into or out of the block timed with the model, a slack of at least the tolerance above on setup and on hold, and a further 6 ps on hold, so that the same paths still pass in flat timing.
 
 Power
 -----
@@ -381,7 +381,7 @@ Power
 
 The supply pins are the M9 straps: 16 shapes of VDD and 16 of VSS, each 1.6 um wide and running the height of the core (y = 2.151 to 87.489 um). The VSS straps start at x = 5.36 um and the VDD straps at x = 8.56 um, each net at a pitch of 21.6 um (left edges). M9 is the top metal of the stack, so the die joins the straps from the Pad layer through V9, with Pad straps that cross all of them at short intervals (see below).
 
-The block's static drop is 2.33% on VDD (16.3 mV) and 2.03% on VSS (14.2 mV), both at ``u_occ1``, from the sign-off ``ir`` check of the fourth routed layout. The check ran at the typical corner (0.7 V) with the power of the workload run (76.51 mW, mode ``func``). The sign-off configuration names no power sources, so each net was fed over its 16 M9 pin shapes, each held at the ideal supply over its whole length. Both figures rest on the register files' power (section Estimates).
+The block's static drop is 2.33% on VDD (16.3 mV) and 2.03% on VSS (14.2 mV), both at ``u_occ1``, from the sign-off ``ir`` check of the fifth routed layout. The check ran at the typical corner (0.7 V) with the power of the workload run (76.51 mW, mode ``func``). The sign-off configuration names no power sources, so each net was fed over its 16 M9 pin shapes, each held at the ideal supply over its whole length. Both figures rest on the register files' power (section Estimates).
 
 The specification's limit is 3% per rail, and the drops of the die and the block add. The die may therefore use 0.67% on VDD (4.7 mV) and 0.97% on VSS (6.8 mV), from its supply sources to every point of the block's M9 pins, with the block drawing its own 76.51 mW. Because the block's analysis held each strap at the supply along its whole length, the die must feed every strap along its length, not only at its ends. A strap carries about 6.8 mA (one sixteenth of 109 mA) over 85.3 um at 21.4 ohm. Fed at both ends with the current drawn evenly along it, its middle would drop 18 mV (2.6%), far beyond the die's share. Crossed by die straps every 10.8 um, the drop along the strap between them is about 0.3 mV (0.04%) under the same assumption.
 
@@ -500,7 +500,7 @@ The die holds ``scan_mode`` and ``scan_en`` at 0 in functional operation, and th
 
 The chains were traced in the fourth routed layout's final netlist, and all 15,788 scan flops are on them. The kit's scan flop has only an inverted output, so every hop inverts, and a chain with an odd number of flops returns its input inverted. The two divider registers stand in the middle of the clk_core run of chain 7. Chain 8 holds the clk_ring registers alone, so no chain crosses the asynchronous boundary and none needs a lockup latch. The scan shift simulation of that layout passed through all nine chains.
 
-The electrical check left open in the fourth routed layout is the slew at 35 scan enable pins of scan flops at SS, up to 385.7 ps against the 320 ps allowed, on the first-level buffers of the scan enable tree.
+The scan enable tree is built again after global placement from the placed positions, 16 loads to a first-level buffer, and no scan enable pin misses the slew limit in the fifth routed layout (worst slew of any pin 306.9 ps at SS, 320 ps allowed).
 
 Estimates
 ---------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. Four databases have been through the whole sign-off: the fourth clock tree after one detailed-route iteration (run first routed layout), and the fifth, sixth and seventh trees routed to the router's end (runs second, third and fourth routed layout); their slack figures are sign-off's, with extracted parasitics.
+Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. Five databases have been through the whole sign-off: the fourth clock tree after one detailed-route iteration (run first routed layout), the fifth, sixth and seventh trees routed to the router's end (runs second, third and fourth routed layout), and the seventh tree with the scan enable tree built after global placement (run fifth routed layout); their slack figures are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +236,16 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - 0 (router, 59 minutes at eight threads); sign-off ``routing``, ``drc`` and ``lvs`` pass
      - 15,184 (sign-off)
      - 99,673 (final); 87,913 synthesized
+   * - fifth routed layout (``fifth_route.rst``)
+     - ``aa243cf`` from an empty build; sign-off again at ``197660b``
+     - synthesis to GDS with the scan enable tree built after global placement; ``make signoff`` in full: SIGNOFF PASS at ``197660b`` (see the record)
+     - +7.3 (sign-off, SS)
+     - 0 (sign-off)
+     - +1.2 (sign-off, FF); +6.6 (TT); +7.4 (SS)
+     - 0
+     - 0 (router, 56.5 minutes at eight threads); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 15,107 (sign-off)
+     - 99,623 (final); 87,913 synthesized
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 
@@ -412,3 +422,58 @@ Worst slack per pair of clocks on the fourth routed layout (``make reports SPEF_
      - 34.0 / 34.0
      - 11.4 / 11.4
 
+Worst slack per pair of clocks on the fifth routed layout, the final layout (``make reports SPEF_DIR=build/signoff/full/parasitics`` within ``make signoff``, sign-off's extracted parasitics), ps. Each cell gives ``func`` / ``shift``, setup and hold at the slow (SS) and the fast (FF) corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch, capture
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - clk_core, clk_core
+     - 7.3 / 4247.9
+     - 354.0 / 4444.3
+     - 7.4 / 5.6
+     - 1.2 / 1.2
+   * - clk_core, clk_half
+     - 48.0 / 8748.5
+     - 368.0 / 9175.2
+     - 26.2 / 96.4
+     - 6.3 / 49.5
+   * - clk_core, clk_qtr
+     - 726.6 / 4309.2
+     - 826.2 / 4471.5
+     - 78.8 / 93.7
+     - 46.7 / 53.3
+   * - clk_half, clk_core
+     - 37.9 / 8730.2
+     - 486.5 / 9147.6
+     - 104.1 / 50.8
+     - 42.3 / 10.9
+   * - clk_half, clk_half
+     - 1425.9 / 9070.6
+     - 1754.8 / 9335.9
+     - 31.1 / 32.9
+     - 9.2 / 10.4
+   * - clk_half, clk_qtr
+     - 1823.7 / none
+     - 1924.7 / none
+     - 121.6 / none
+     - 73.1 / none
+   * - clk_qtr, clk_core
+     - 278.9 / 4520.2
+     - 411.8 / 4620.3
+     - 128.1 / 58.1
+     - 36.6 / 3.2
+   * - clk_qtr, clk_half
+     - none / none
+     - none / none
+     - none / none
+     - none / none
+   * - clk_qtr, clk_qtr
+     - 1992.6 / 9329.7
+     - 2139.3 / 9502.5
+     - 30.9 / 30.9
+     - 7.8 / 8.6

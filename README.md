@@ -4,43 +4,46 @@ Zincite-ECB is the egress credit balancer of a four-die switch package, for 64 o
 
 ![routed layout](runs/routed.png)
 
-The picture is the fourth routed layout (run fourth routed layout: the seventh clock tree routed to the detailed router's end with no violation left; M3 to M7 of the GDS, `make routed-image`). The placed picture of the fourth clock tree is `runs/placed.png`.
+The picture is the fifth routed layout, the final one (run fifth routed layout: M3 to M7 of the GDS, `make routed-image`).
+
+RELEASE_LINE
 
 ## Targets and results
 
-Figures come from run fourth routed layout unless the row says otherwise: the RTL and flow of commit `d0123fe` built from synthesis with `make final` (hold stage after global route, ECO by threshold-voltage swaps of commit `ba82b30`), the whole `signoff run --record` on that database, and `make reports` on sign-off's extracted parasitics. Its sign-off verdict is SIGNOFF OPEN (27 checks passed, electrical open), so the block is not signed off.
+Figures come from run fifth routed layout unless the row says otherwise: a clone with an empty build folder, built from synthesis to GDS by `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (stages to global route at commit `824bfe7`, the rest at `aa243cf`, whose only change is the hold margin after global route), then `make signoff` again at commit `197660b`, which found every stage up to date and ran the whole `signoff run --record`, `make reports` on sign-off's parasitics, `make scan-sim` and `make xprop-sim`. That run's verdict is SIGNOFF PASS in both modes, 28 checks passed and none open, and the project's reports and both simulations pass, so the block is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup +8.8 ps at SS in `func`, +260.7 ps at TT (third layout -36.7 ps, in the pacer's bucket read, now a one-hot select) | fourth routed layout |
-| hold | no negative slack at any corner, both modes | sign-off hold +2.0 ps at FF, +14.3 ps at TT, +18.8 ps at SS (third layout -21.7 ps at FF on 419 endpoints) | fourth routed layout |
-| size | about 50,000 cells, the plan measured at about 90,000; ceiling 100,000 synthesized | 87,913 synthesized (sign-off `size` passes, 80,795 logic cells); 89,379 placed; 99,673 final, 110.7% of the plan (`make reports`, utilization passes) | fourth routed layout |
-| sweep | every word each 128 cycles | 128 in every run (`bench_max_sweep_cycles`, sign-off `goals` passes) | fourth routed layout |
+| clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | sign-off setup +7.3 ps at SS in `func`, +261.3 ps at TT | fifth routed layout |
+| hold | no negative slack at any corner, both modes | sign-off hold +1.2 ps at FF, +6.6 ps at TT, +7.4 ps at SS | fifth routed layout |
+| electrical | slew 320 ps, Liberty's capacitance | 0 pins over; worst slew 306.9 ps at SS (fourth layout: 35 scan enable pins up to 385.7 ps) | fifth routed layout |
+| size | about 50,000 cells, the plan measured at about 90,000; ceiling 100,000 synthesized | 87,913 synthesized (sign-off `size` passes, 80,795 logic cells); 89,728 placed; 99,623 final, 110.7% of the plan (`make reports`, utilization passes) | fifth routed layout |
+| sweep | every word each 128 cycles | 128 in every run (`bench_max_sweep_cycles`, sign-off `goals` passes) | fifth routed layout |
 | north grant latency | 9 core cycles | 9 | bench `local` (the latency checks run first in it) |
 | south grant latency | 13 core cycles | 9 (three-die word: 12 and 13) | bench `local` |
-| outline | 4:1, 52% starting utilization; die at most 31,200 um2 | die 346.481 x 89.86 um (31,135 um2, sign-off `goals` passes), core 342.144 x 85.32 um, both given as numbers and held by the floorplan check; 50.7% at the floorplan, 55.9% placed, 60.0% final | fourth routed layout; CI run of `8a7a2bb` |
-| SLVT share | at most 25% of cells | 14.7% of the final cells (`make reports`, Vt share passes) | fourth routed layout |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor changes `nc_qtr_phase` only in the first six edges of a core reset, which the interface specification leaves free | restart number (commit `3243e88`) |
-| coverage | 90% of lines and branches | 100% of 1,039 lines and 398 branches, two exclusions with reasons in `signoff/ecb.toml` | restart number (commit `3243e88`) |
-| insertion delay | 350 ps clk_core, 420 ps divided | slow corner, extracted: 336.5 ps clk_core, 339.5 clk_half, 322.9 clk_qtr, 356.5 `sh_clk` (third layout 379.3 ps clk_core); fast corner 248.9, 223.0, 199.5, 226.0 | fourth routed layout |
-| skew | 80 ps within a domain and across the synchronous clocks | clk_core 46.1 ps (slow), 61.0 (fast); clk_half 19.5, clk_qtr 17.4; across the clocks -39.3 to +34.4 ps (third layout: clk_core to clk_half -94.0); register clock slew at most 52.7 ps at TT (60 allowed); port skew within its limits | fourth routed layout |
-| routing layers | signals M1 to M7 | signals on M2 to M7; detailed route in 59 minutes at eight threads, no violation left, 822,205 um of wire; sign-off `routing`, `drc` and `lvs` pass | fourth routed layout |
-| static IR drop | 3% per rail | 2.33% on VDD, 2.03% on VSS (sign-off `ir`) | fourth routed layout |
-| power | reported | 76.51 mW at TT on the workload run (sign-off `power`) | fourth routed layout |
+| outline | 4:1, 52% starting utilization; die at most 31,200 um2 | die 346.481 x 89.86 um (31,135 um2, sign-off `goals` passes), core 342.144 x 85.32 um, both given as numbers and held by the floorplan check; 55.9% placed, 59.7% final | fifth routed layout |
+| SLVT share | at most 25% of cells | 14.5% of the final cells (`make reports`, Vt share passes) | fifth routed layout |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor changes `nc_qtr_phase` only in the first six edges of a core reset, which the interface specification leaves free | fifth routed layout |
+| coverage | 90% of lines and branches | 100% of lines and branches, two exclusions with reasons in `signoff/ecb.toml` | fifth routed layout |
+| insertion delay | 350 ps clk_core, 420 ps divided | slow corner, extracted, largest: 332.0 ps clk_core, 350.7 clk_half, 322.2 clk_qtr, 352.3 `sh_clk`; fast corner 249.7, 233.7, 202.2, 229.0 | fifth routed layout |
+| skew | 80 ps within a domain and across the synchronous clocks | clk_core 36.2 ps (slow), 53.4 (fast); clk_half 27.0, clk_qtr 16.3; across the clocks -40.7 to +46.8 ps; register clock slew at most 44.6 ps at TT (60 allowed); port skew within its limits | fifth routed layout |
+| routing layers | signals M1 to M7 | signals on M2 to M7; detailed route in 56.5 minutes at eight threads, peak 34.2 GB, no violation left, 780,917 um of wire; sign-off `routing`, `drc` and `lvs` pass | fifth routed layout |
+| static IR drop | 3% per rail | 2.33% on VDD, 2.03% on VSS (sign-off `ir`, every M9 supply strap an ideal source) | fifth routed layout |
+| power | reported | 76.14 mW at TT on the workload run (sign-off `power`) | fifth routed layout |
 
 ## Status
 
 RTL freeze is declared at commit `f7dee79`. The RTL changed after freeze twice, each with its reason recorded in `runs/`: the pacer's bucket read at commit `13f9664`, from the sign-off report of the third routed layout (run fourth routed layout), and the restart number and the restart of one remote die at commit `7bf7215`, to settle review cases M1 and C11 in the design (run restart number). CI runs coverage.
 
-Closed: the specification (doc/plan.rst), the interface specification (doc/interface.rst) and the review table (doc/design_review.rst), every finding with its state, including the review of the restart protocol (cases P1 to P7); the two protocol models (`make model`, both pass, the message model with a remote die reset alone); the full RTL with the restart number and the restart of one remote die; the testbench with twelve runs, all passing, against mutants and at full coverage; constraints for the `func` and `shift` modes; the outline as numbers, held by the floorplan check; the flow from synthesis to GDS with the seventh clock tree (clock gates cloned for each register cluster, chains that stay below one clone), hold repaired after the global route, and the ECO stage by threshold-voltage swaps; the second layout's gatesim failure, which was the testbench's (run second routed layout gatesim); on the fourth routed layout, sign-off's slack, clocks, gatesim (all runs, four start states, both netlists), equiv, rtl, structure, crossings, goals, ir, power and the other groups named below as passing; the project's clock report and slack tables at both corners in both modes, Vt share and utilization (`make reports`, 8 of 8 pass), the scan shift simulation through all nine chains of the final netlist and the four-state simulation.
+Closed: the specification (doc/plan.rst) with its test plan, which maps each verification requirement and review finding to the run that covers it; the interface specification (doc/interface.rst); the review table (doc/design_review.rst); the integration notes (doc/integration.rst); the two protocol models (`make model`, both pass); the full RTL; the testbench with twelve runs, all passing, against mutants and at full coverage; constraints for the `func` and `shift` modes; the flow from synthesis to GDS with the seventh clock tree, the scan enable tree built after global placement, hold repaired after the global route, and the ECO stage by threshold-voltage swaps; on the fifth routed layout, every sign-off check, the project's clock report and slack tables at both corners in both modes, Vt share and utilization (`make reports`, 8 of 8 pass), the scan shift simulation through all nine chains of the final netlist and the four-state simulation. `signoff/pending` is empty.
 
-Open (the rows of `signoff/pending`, and the work behind them):
-- Electrical (`ecb:electrical`): 35 scan enable pins of scan flops over the 320 ps slew limit at SS (up to 385.7 ps) and 15 at TT and FF (up to 367.2 ps), all on the scan stitch's first-level enable buffers, a BUFx4 for each run of 32 loads. Threshold-voltage swaps cannot reach the limit; the fix is more first-level buffers with fewer loads each in `flow/scan_stitch.tcl`, which needs a new placement and route.
-- Margins are thin: setup +8.8 ps at SS and hold +2.0 ps at FF. The hold stage's fast session, which sees no slow corner, left setup at -88.1 ps on the global route's estimate, and the ECO's swaps closed it (98 cells to SLVT). The ECO's hold rounds can only slow SLVT buffers, since the kit's hold cells have no slower flavor among the libraries the flow reads, so hold rests on the hold stage after global route.
+Open:
+- Hold margin is thin: +1.2 ps at FF in both modes, on scan hops, and setup +7.3 ps at SS. Hold in flat timing at the die can read 4 to 6 ps worse than the block alone (integration notes, section Timing model). A hold margin of 15 ps after global route doubled the hold cells and left setup at -123.9 ps on the global route's estimate, so it was not kept (run fifth routed layout). The ECO's hold rounds can only slow SLVT buffers, since the kit's hold cells have no slower flavor among the libraries the flow reads.
+- Static IR drop: sign-off took every M9 supply strap as an ideal source along its length, so the block's 2.33% leaves the die 0.67% of the 3% budget (integration notes, section Power). No analysis with the die's real bumps has been run.
 - `make eco-reroute`, the ECO that adds cells and routes the changed nets again, stops before its detailed route (run ECO stage); it is not in the path to the final database.
-- Review of the restart protocol: the acknowledge that the host rule of case P3 excludes cannot be driven legally and is not tested, no run makes the first `DIE_MAP` write at a clk_half edge (P6), and a die that holds a credit return back is not modelled (P4).
+- Test plan gaps (specification, section Test plan): no lower bound on the workload's throughput; power takes its activity from the whole workload run; the ring-to-core handshake is reset at two points only; the window fractions are not checked; review case C9 has no run, and cases P3, P4 and P6 are covered in part.
 - One mutant survives (`nc_qtr_phase`, interface specification, Reset and start): it changes the port only in the first six edges of a core reset, which the specification leaves free.
-- The steps of `make signoff` were run one by one for this layout (`make signoff-run SIGNOFF_ARGS=--record`, `make scan-sim`, `make xprop-sim`, `make reports SPEF_DIR=build/signoff/full/parasitics`), not as one `make signoff` from a clean checkout.
+- The build of the fifth routed layout ran at two commits (`824bfe7` to global route, `aa243cf` from the hold stage on), and the sign-off that passed ran at `197660b` on that build; no single `make signoff` has run from an empty build at one commit.
 
 ## Building and testing
 
