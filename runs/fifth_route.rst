@@ -47,6 +47,17 @@ Sign-off, first whole run (commit ``aa243cf``)::
 Every check passed. The electrical item failed only because the pending row had nothing left under it, so the row was removed (commit ``197660b``) and ``make signoff`` run again in the same checkout, whose stages were all up to date. Its result::
 
     SIGNOFF PASS ecb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    8 reports passed, 0 failed
+    SCAN PASS
+    XPROP PASS
+    4 passed, 0 failed
+
+``signoff run signoff/ecb.toml --release -j 6 --out build/signoff/release`` ran beside it on the same build at ``197660b``, in 39 minutes::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS ecb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` is the record of the ``make signoff`` run at ``197660b``.
 
 ::
 

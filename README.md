@@ -6,11 +6,11 @@ Zincite-ECB is the egress credit balancer of a four-die switch package, for 64 o
 
 The picture is the fifth routed layout, the final one (run fifth routed layout: M3 to M7 of the GDS, `make routed-image`).
 
-RELEASE_LINE
+The block is signed off on the fifth routed layout (SIGNOFF PASS in both modes). Release 1.0 is not yet named: its hand-off views (`make handoff`) are not in, and no single `make signoff` has run from an empty build at one commit.
 
 ## Targets and results
 
-Figures come from run fifth routed layout unless the row says otherwise: a clone with an empty build folder, built from synthesis to GDS by `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (stages to global route at commit `824bfe7`, the rest at `aa243cf`, whose only change is the hold margin after global route), then `make signoff` again at commit `197660b`, which found every stage up to date and ran the whole `signoff run --record`, `make reports` on sign-off's parasitics, `make scan-sim` and `make xprop-sim`. That run's verdict is SIGNOFF PASS in both modes, 28 checks passed and none open, and the project's reports and both simulations pass, so the block is signed off.
+Figures come from run fifth routed layout unless the row says otherwise: a clone with an empty build folder, built from synthesis to GDS by `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (stages to global route at commit `824bfe7`, the rest at `aa243cf`, whose only change is the hold margin after global route), then `make signoff` again at commit `197660b`, which found every stage up to date and ran the whole `signoff run --record`, `make reports` on sign-off's parasitics, `make scan-sim` and `make xprop-sim`. That run's verdict is SIGNOFF PASS in both modes, 28 checks passed and none open, and the project's reports and both simulations pass, so the block is signed off. `signoff run --release` on the same build at `197660b` also gives SIGNOFF PASS (29 passed).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,6 +43,7 @@ Open:
 - `make eco-reroute`, the ECO that adds cells and routes the changed nets again, stops before its detailed route (run ECO stage); it is not in the path to the final database.
 - Test plan gaps (specification, section Test plan): no lower bound on the workload's throughput; power takes its activity from the whole workload run; the ring-to-core handshake is reset at two points only; the window fractions are not checked; review case C9 has no run, and cases P3, P4 and P6 are covered in part.
 - One mutant survives (`nc_qtr_phase`, interface specification, Reset and start): it changes the port only in the first six edges of a core reset, which the specification leaves free.
+- Hand-off views: `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order, and their read-back checks) is not yet in, and release 1.0 is not named. The integration notes leave the model's tolerance open.
 - The build of the fifth routed layout ran at two commits (`824bfe7` to global route, `aa243cf` from the hold stage on), and the sign-off that passed ran at `197660b` on that build; no single `make signoff` has run from an empty build at one commit.
 
 ## Building and testing
@@ -52,7 +53,7 @@ The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make place` | synthesis, floorplan, power grid, scan swap and stitch, global and detailed placement under `build/flow` |
+| `make place` | synthesis, floorplan, power grid, scan swap and stitch, global placement, the scan enable tree rebuilt from the placed positions, repair and detailed placement under `build/flow` |
 | `make cts`, `make grt`, `make grt-hold`, `make route` | clock tree with setup and hold repair; global route with the tree's second balance and setup repair; hold repair on the global route's estimate, fast then slow corner; detailed route. Each stage runs again only when its inputs change |
 | `make eco`, `make final` | ECO rounds on the routed database by threshold-voltage swaps, one corner a session (setup at the slow corner in `func` and `shift`, hold at the fast corner in both modes, then setup again), which change no wire; then the final database and GDS from the last round's database. `make eco-reroute` keeps the rounds that route changed nets again, which stop before their detailed route (run ECO stage) |
 | `make signoff` | everything to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the report scripts and both simulations below, counted |
@@ -77,5 +78,5 @@ Make variables: `NUM_CORES` (8) sets the flow's thread count and `CPUS` the core
 | `flow/` | the flow configuration and its Tcl hooks |
 | `scripts/` | the floorplan and scan check, timing, clock, slack, Vt and utilization reports, the scan netlist tools and layout picture |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification with its test plan, interface specification, design review, integration notes |
 | `runs/` | the runs table and the records of runs that decided something |
