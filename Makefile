@@ -151,6 +151,7 @@ ci-flow: check-floorplan
 
 include scripts/sims.mk
 include scripts/reports.mk
+include scripts/handoff.mk
 
 SIGNOFF = signoff run signoff/ecb.toml -j $(NUM_CORES)
 
