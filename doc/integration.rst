@@ -324,7 +324,7 @@ Timing model and flat timing
 
 The Liberty model is written one corner a session, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold at the die. It is written from an SDC without ``set_driving_cell`` on the clock ports, because the writer counts the clock port's driving cell into every arc (about 25 ps on ASAP7), which makes hold read better at the die than in flat timing.
 
-The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs at every port agree with the block's own timing at the same corner within 0.01 ps. The hand-off check holds them to that tolerance, and on the fourth routed layout all 1,858 arcs of each corner agreed within 0.05 ps as printed. The model gives the latest clock-to-output only, so the die's hold analysis against the block's outputs must use the netlist and SPEF. Sign-off of the die is flat, on the block's netlist and SPEF.
+The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs at every port agree with the block's own timing at the same corner within 0.01 ps. The hand-off check holds them to that tolerance. On the fourth routed layout the largest difference over the 1,858 arcs of each corner was below 0.001 ps. The model gives the latest clock-to-output only, so the die's hold analysis against the block's outputs must use the netlist and SPEF. Sign-off of the die is flat, on the block's netlist and SPEF.
 
 .. list-table::
    :header-rows: 1
