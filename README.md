@@ -57,7 +57,7 @@ The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff
 | `make cts`, `make grt`, `make grt-hold`, `make route` | clock tree with setup and hold repair; global route with the tree's second balance and setup repair; hold repair on the global route's estimate, fast then slow corner; detailed route. Each stage runs again only when its inputs change |
 | `make eco`, `make final` | ECO rounds on the routed database by threshold-voltage swaps, one corner a session (setup at the slow corner in `func` and `shift`, hold at the fast corner in both modes, then setup again), which change no wire; then the final database and GDS from the last round's database. `make eco-reroute` keeps the rounds that route changed nets again, which stop before their detailed route (run ECO stage) |
 | `make signoff` | everything to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the report scripts and both simulations below, counted |
-| `make handoff` | after `make signoff`: the integrator's views under `build/handoff` (GDS, LEF abstract, Liberty model for SS, TT and FF in `func`, one session a corner, netlist, SPEF of sign-off's extraction, SDC, pin order), each read back in a fresh session; LEF pins against the GDS, and the models' arcs against the block's own timing within 0.01 ps. `make handoff-check-bad` shows both comparisons fail on a moved pin and a changed arc (`tests/cases/`) |
+| `make handoff` | after `make signoff`: the integrator's views under `build/handoff` (GDS, LEF abstract, Liberty model for SS, TT and FF in `func`, one session a corner, netlist, SPEF of sign-off's extraction, SDC, pin order), each read back in a fresh session; LEF pins against the GDS, and the models' arcs against the block's own timing within 0.01 ps. `make handoff-check-bad` runs both comparisons on a moved pin and a changed arc (`tests/cases/`) and passes only if they fail; the pin comparison was seen to fail there, and the arc comparison's run had not ended at this commit |
 | `make routed-image` | a picture of the final GDS's routing, M3 to M7 (`PYTHON_EXE` with the klayout module) |
 | `make report-timing` | setup and hold of the placed database at both corners, per clock pair, with and without the test controls held |
 | `make reports DB=... SPEF_DIR=...` | clock insertion and skew per domain, slack per clock pair in both modes, at each corner; Vt share; utilization (the synthesized count held to the limits' ceiling, every stage against the plan of 90,000); run side by side, with sign-off's extracted parasitics where `SPEF_DIR` names them |
