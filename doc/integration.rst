@@ -324,7 +324,9 @@ Timing model and flat timing
 
 The Liberty model is written one corner a session, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold at the die. It is written from an SDC without ``set_driving_cell`` on the clock ports, because the writer counts the clock port's driving cell into every arc (about 25 ps on ASAP7), which makes hold read better at the die than in flat timing.
 
-The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs at every port agree with the block's own timing at the same corner within 0.01 ps. The hand-off check holds them to that tolerance. On the fourth routed layout the largest difference over the 1,858 arcs of each corner was below 0.001 ps. The model gives the latest clock-to-output only, so the die's hold analysis against the block's outputs must use the netlist and SPEF. Sign-off of the die is flat, on the block's netlist and SPEF.
+The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs are the block's own timing at that corner. The model writer of the installed OpenROAD leaves out the 5% derates and gives no arc to ports on the divided clocks, so its arcs were 16 to 32 ps off the block's own timing. The hand-off script therefore keeps the writer's ports, capacitances and clock arcs and sets every setup, hold and clock-to-output value from the block's timing with the derates. The hand-off check then holds each value to the block's timing within 0.01 ps. That check confirms what was written and is no independent measure of the model's accuracy. The checks are scalar, so they do not follow the input slew.
+
+Arcs of ports on clk_half, clk_qtr and ``sh_clk`` are related to ``clk_core``, measured at the ``clk_core`` edge where the divided clock switches. The die must time them on the divided clock's edge pair: two ``clk_core`` periods for the south ports and four for ``nq_occ_``. The model gives the latest clock-to-output only, so the die's hold analysis against the block's outputs must use the netlist and SPEF. Sign-off of the die is flat, on the block's netlist and SPEF.
 
 .. list-table::
    :header-rows: 1

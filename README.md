@@ -43,7 +43,7 @@ Open:
 - `make eco-reroute`, the ECO that adds cells and routes the changed nets again, stops before its detailed route (run ECO stage); it is not in the path to the final database.
 - Test plan gaps (specification, section Test plan): no lower bound on the workload's throughput; power takes its activity from the whole workload run; the ring-to-core handshake is reset at two points only; the window fractions are not checked; review case C9 has no run, and cases P3, P4 and P6 are covered in part.
 - One mutant survives (`nc_qtr_phase`, interface specification, Reset and start): it changes the port only in the first six edges of a core reset, which the specification leaves free.
-- Hand-off views: `make handoff` ran end to end and passed on the fourth routed layout only (its views, read-back and comparisons), not yet on the fifth, and release 1.0 is not named.
+- Hand-off views: `make handoff` ran end to end and passed on the fourth routed layout only (11 views written, 10 checks passed), in a folder of its own, not yet in its default folder or on the fifth layout, and release 1.0 is not named. The Liberty models' arcs are scalar and set from the block's own timing, and arcs of the divided clocks' ports are related to `clk_core` (integration notes, section Timing model).
 - The build of the fifth routed layout ran at two commits (`824bfe7` to global route, `aa243cf` from the hold stage on), and the sign-off that passed ran at `197660b` on that build; no single `make signoff` has run from an empty build at one commit.
 
 ## Building and testing
@@ -57,7 +57,7 @@ The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff
 | `make cts`, `make grt`, `make grt-hold`, `make route` | clock tree with setup and hold repair; global route with the tree's second balance and setup repair; hold repair on the global route's estimate, fast then slow corner; detailed route. Each stage runs again only when its inputs change |
 | `make eco`, `make final` | ECO rounds on the routed database by threshold-voltage swaps, one corner a session (setup at the slow corner in `func` and `shift`, hold at the fast corner in both modes, then setup again), which change no wire; then the final database and GDS from the last round's database. `make eco-reroute` keeps the rounds that route changed nets again, which stop before their detailed route (run ECO stage) |
 | `make signoff` | everything to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the report scripts and both simulations below, counted |
-| `make handoff` | after `make signoff`: the integrator's views under `build/handoff` (GDS, LEF abstract, Liberty model for SS, TT and FF in `func`, one session a corner, netlist, SPEF of sign-off's extraction, SDC, pin order), each read back in a fresh session; LEF pins against the GDS, and the models' arcs against the block's own timing within 0.01 ps. `make handoff-check-bad` runs both comparisons on a moved pin and a changed arc (`tests/cases/`) and passes only if they fail; the pin comparison was seen to fail there, and the arc comparison's run had not ended at this commit |
+| `make handoff` | after `make signoff`: the integrator's views under `build/handoff` (GDS, LEF abstract, Liberty model for SS, TT and FF in `func`, one session a corner, netlist, SPEF of sign-off's extraction, SDC, pin order), each read back in a fresh session; LEF pins against the GDS, and the models' arcs against the block's own timing within 0.01 ps. The models' check and clock-to-output values are set from the block's own timing, since the installed model writer leaves out the derates and the divided clocks' arcs, so that comparison is a read-back check. `make handoff-check-bad` runs both comparisons on a moved pin and a changed arc (`tests/cases/`) and passes only if both fail, which they did on the fourth routed layout |
 | `make routed-image` | a picture of the final GDS's routing, M3 to M7 (`PYTHON_EXE` with the klayout module) |
 | `make report-timing` | setup and hold of the placed database at both corners, per clock pair, with and without the test controls held |
 | `make reports DB=... SPEF_DIR=...` | clock insertion and skew per domain, slack per clock pair in both modes, at each corner; Vt share; utilization (the synthesized count held to the limits' ceiling, every stage against the plan of 90,000); run side by side, with sign-off's extracted parasitics where `SPEF_DIR` names them |
