@@ -226,6 +226,12 @@ package ecb_model_pkg;
     // figures and counters
     int processed;
     int granted_bytes[64];
+    int measure_from;
+    int measure_to;
+    longint measured_bytes[64];
+    int pair_carry[64];
+    int undrained_pairs[64];
+    int paused_pairs[64];
     int granted_words;
     int remote_words;
     int north_words;
@@ -290,7 +296,13 @@ package ecb_model_pkg;
         rate_inc[p] = 0;
         rate_burst[p] = 0;
         granted_bytes[p] = 0;
+        measured_bytes[p] = 0;
+        pair_carry[p] = 0;
+        undrained_pairs[p] = 0;
+        paused_pairs[p] = 0;
       end
+      measure_from = FAR;
+      measure_to = FAR;
       for (int w = 0; w < 128; w++) begin
         clean_at[w] = -1;
         clean_sweep[w] = -1;
@@ -1662,6 +1674,24 @@ package ecb_model_pkg;
         debit_at[p].push_back(t + 7);
         debit_value[p].push_back(256 * sum);
         granted_bytes[p] += 256 * sum;
+        if (t >= measure_from && t < measure_to)
+          measured_bytes[p] += 256 * sum;
+      end
+
+      // what the port's two words left in its bucket
+      if ((w & 1) && t >= measure_from && t < measure_to) begin
+        int carry;
+        carry = 0;
+        foreach (buckets[bi])
+          if (bucket_ok[bi])
+            carry = max2(carry, buckets[bi] - 256 * sum);
+        pair_carry[p] = carry;
+        if (carry >= 256)
+          undrained_pairs[p]++;
+        if (paused || paused_at(p, t + 3))
+          paused_pairs[p]++;
+      end
+      if (sum > 0) begin
         granted_words++;
         word_grants[w]++;
       end

@@ -42,31 +42,56 @@
     background();
   endtask
 
-  task automatic measure_rate(int first, int bytes_before[64], int returns_before[64]);
+  // Grants are counted by visit, so every visit of the window must be resolved first. A visit
+  // pair that leaves a credit or more in its bucket, paused or short of deficit on every die,
+  // defers at most the two increments of its sweep, and only such a bucket can reach its burst.
+  task automatic measure_rate(int first, int span, int returns_before[64], int returns_late[64], int returns_end[64]);
     longint granted;
     longint supply;
     longint bursts;
-    int span;
+    longint deferred;
+    longint held;
+    longint late;
+    longint floor;
+    int undrained;
+    int paused;
     granted = 0;
     supply = 0;
     bursts = 0;
-    span = cyc - first;
+    deferred = 0;
+    held = 0;
+    late = 0;
+    undrained = 0;
+    paused = 0;
     for (int p = 0; p < 64; p++)
       if (sh_enable[p]) begin
-        granted += model.granted_bytes[p] - bytes_before[p];
-        supply += longint'(model.rate_inc[p]) * (span / 64) + returned_bytes[p] - returns_before[p];
+        granted += model.measured_bytes[p];
+        supply += longint'(model.rate_inc[p]) * (span / 64) + returns_end[p] - returns_before[p];
         bursts += model.rate_burst[p] + 256 * 40;
+        deferred += 2 * longint'(model.rate_inc[p]) * model.undrained_pairs[p];
+        held += model.pair_carry[p];
+        late += returns_end[p] - returns_late[p];
+        undrained += model.undrained_pairs[p];
+        paused += model.paused_pairs[p];
       end
+    floor = supply - deferred - held - late;
     $display("grant rate %.1f bytes per cycle, pacer rate with credit returns %.1f bytes per cycle over %0d cycles (%.1f%%)",
              real'(granted) / span, real'(supply) / span, span, 100.0 * real'(granted) / real'(supply));
+    $display("floor %.1f bytes per cycle: %0d of %0d visit pairs left a credit (%0d paused), deferring %.1f; held at the end %.1f, late returns %.1f",
+             real'(floor) / span, undrained, 20 * 64, paused, real'(deferred) / span, real'(held) / span, real'(late) / span);
+    $display("FIGURE workload_grant_permille %0d", int'(1000 * granted / supply));
     if (granted > supply + bursts)
       fail("grants exceed the pacer rate and the bursts");
+    if (granted < floor)
+      fail($sformatf("grant rate %.1f bytes per cycle below the floor of %.1f", real'(granted) / span, real'(floor) / span));
   endtask
 
   task automatic run_workload();
     int first;
-    int bytes_before[64];
+    int to_ns;
     int returns_before[64];
+    int returns_late[64];
+    int returns_end[64];
     boot(24, 5);
     restart_south(32'h39);
     write_ok(ADDR_WEIGHTS, 32'h1213);
@@ -81,17 +106,27 @@
       rd_return_permille[d] = 20;
     end
     workload_traffic(700, 500, 24);
+
+    // port 63 too, whose queues the common traffic leaves to the background word
+    for (int d = 0; d < 4; d++)
+      add_demand(d, 504, 511, 1);
     pause_permille = 3;
     cycles(1200);
+
+    // 2,560 cycles are 20 sweeps and 40 rate passes of every port
     first = cyc;
-    for (int p = 0; p < 64; p++) begin
-      bytes_before[p] = model.granted_bytes[p];
-      returns_before[p] = returned_bytes[p];
-    end
-    cycles(2560);
-    measure_rate(first, bytes_before, returns_before);
+    model.measure_from = first;
+    model.measure_to = first + 2560;
+    returns_before = returned_bytes;
+    cycles(2560 - 128);
+    returns_late = returned_bytes;
+    cycles(128);
+    returns_end = returned_bytes;
+    to_ns = int'(cyc * period_ns);
+    cycles(100);
+    measure_rate(first, 2560, returns_before, returns_late, returns_end);
     $display("FIGURE workload_from_ns %0d", int'(first * period_ns));
-    $display("FIGURE workload_to_ns %0d", int'(cyc * period_ns));
+    $display("FIGURE workload_to_ns %0d", to_ns);
     pause_permille = 0;
     finish_run();
   endtask
