@@ -821,6 +821,8 @@
     cycles(300);
     words = model.remote_words;
     visits = model.processed;
+    model.life_sum = 0;
+    model.life_count = 0;
     for (int i = 0; i < 4; i++) begin
       cycles(150);
       read_value(ADDR_STATUS, value);
@@ -828,8 +830,7 @@
     end
     $display("one die: remote grant words on %0d of %0d visits, window-limited visits %0d, grant to covering report %0d cycles on average",
              model.remote_words - words, model.processed - visits, model.window_blocked, model.life_count > 0 ? model.life_sum / model.life_count : 0);
-    model.life_sum = 0;
-    model.life_count = 0;
+    window_ceiling(model.remote_words - words, model.processed - visits, 48);
 
     // each word's classes go to dies 1, 2, 3 and 1
     clear_demand();
@@ -851,6 +852,8 @@
     cycles(400);
     words = model.remote_words;
     visits = model.processed;
+    model.life_sum = 0;
+    model.life_count = 0;
     for (int i = 0; i < 4; i++) begin
       cycles(150);
       read_value(ADDR_STATUS, value);
@@ -858,6 +861,7 @@
     end
     $display("three dies per word: remote grant words on %0d of %0d visits, window-limited visits %0d, grant to covering report %0d cycles on average",
              model.remote_words - words, model.processed - visits, model.window_blocked, model.life_count > 0 ? model.life_sum / model.life_count : 0);
+    window_ceiling(model.remote_words - words, model.processed - visits, 72);
     for (int d = 1; d < 4; d++) begin
       deep_remote(d, 0, 511, 1, 0);
       rd_steady[d] = 0;
@@ -902,6 +906,22 @@
     if (value[15:8] != 0)
       fail($sformatf("window entries %0d with every grant reported", value[15:8]));
     finish_run();
+  endtask
+
+  // An entry lives from the close of cycle 6 to a search at least two cycles after the report
+  // that covers it, and three freed entries may still count, so the window bounds the share
+  // of visits that insert an entry.
+  task automatic window_ceiling(int words, int visits, int entries);
+    real life;
+    real share;
+    real ceiling;
+    life = model.life_count > 0 ? real'(model.life_sum) / model.life_count - 6 + 2 : 1.0;
+    share = real'(words) / visits;
+    ceiling = (entries + 3) / life;
+    $display("  share %.3f, entry life at least %.1f cycles, window ceiling %.3f (%0d entries), mean entries %.1f",
+             share, life, ceiling, entries, share * life);
+    if (share > ceiling)
+      fail($sformatf("%.3f of visits inserted window entries, above the %.3f that %0d entries of %.1f cycles allow", share, ceiling, entries, life));
   endtask
 
   // Reports of the dies in the mask are held back after a while, so that the entries in
