@@ -386,6 +386,51 @@
     read_value(ADDR_WEIGHTS, value);
     cycles(300);
 
+    // A ring reset in each clk_ring cycle of an access, from the edge after the one that takes
+    // the packet's last word until the acknowledge has fallen after the response. A write may take effect or not, and
+    // the next access must wait for the old handshake to end.
+    for (int kind = 0; kind < 2; kind++) begin
+      int offsets;
+      int after;
+      bit replied;
+      replied = 0;
+      after = 0;
+      offsets = 0;
+      for (int j = 0; after < 3 && j < 40; j++) begin
+        logic [31:0] written;
+        written = 32'h3c00_0000 | (kind << 16) | j;
+        fork
+          if (kind == 0)
+            reg_write(ADDR_RATE_LO, written, status);
+          else
+            reg_read(ADDR_ID, value, status);
+          begin
+            while (!ring_busy)
+              ring_cycles(1);
+            ring_cycles(j);
+            rst_ring_n = 0;
+            ring_cycles(4);
+            rst_ring_n = 1;
+          end
+        join
+        replied = status >= 0;
+        after += replied;
+        offsets++;
+        if (kind == 0 && status < 0) begin
+          read_either(ADDR_RATE_LO, sh_rate_lo, written, -1, seen);
+          sh_rate_lo = seen;
+        end else if (kind == 0) begin
+          read_value(ADDR_RATE_LO, value);
+        end else begin
+          read_value(ADDR_ID, value);
+        end
+      end
+      $display("ring reset in %0d clk_ring cycles of a %s, the last %0d after its response", offsets, kind == 0 ? "write" : "read", after);
+      if (!replied)
+        fail("ring access never completed ahead of a ring reset");
+    end
+    cycles(100);
+
     // A core reset as the node raises its request, for a read and for a write. The reset is
     // asserted while the last word of the packet is offered, so that the node still sees
     // core_ready high and the core side never performs the access.
@@ -612,6 +657,54 @@
         wait_acks();
         cycles(150);
       end
+
+    // A core reset in each clk_core cycle of a ring access, from the edge after the one that
+    // takes the packet's last word until the acknowledge has fallen after the response. A write answered with
+    // status 0 or 1 is cleared by the reset either way, and a request from before the
+    // reset must never be performed after it.
+    for (int kind = 0; kind < 2; kind++) begin
+      int offsets;
+      int answered[2];
+      bit replied;
+      replied = 0;
+      offsets = 0;
+      answered = '{0, 0};
+      for (int j = 0; !replied && j < 120; j++) begin
+        logic [31:0] value;
+        int status;
+        fork
+          if (kind == 0)
+            reg_write(ADDR_RATE_LO, 32'h6900_0000 | j, status);
+          else
+            reg_read(ADDR_ID, value, status);
+          begin
+            do begin
+              @(negedge clk_ring);
+              #1;
+            end while (!ring_busy);
+            cycles(j);
+            core_reset(16);
+          end
+        join
+        replied = status == 0 && access_last + 30 < core_assert;
+        if (status == 0 || status == 1)
+          answered[status]++;
+        else
+          fail($sformatf("ring %s met by a core reset got no response", kind == 0 ? "write" : "read"));
+        offsets++;
+        wait_up(40);
+        read_value(ADDR_RATE_LO, value);
+        if (value != 0)
+          fail($sformatf("RATE_DATA_LO reads %h after a core reset in cycle %0d of its write", value, j));
+      end
+      $display("core reset in %0d clk_core cycles of a ring %s: status 0 in %0d, status 1 in %0d", offsets, kind == 0 ? "write" : "read", answered[0], answered[1]);
+      if (!replied)
+        fail("ring access never completed ahead of a core reset");
+    end
+    restart_south(32'h39);
+    set_enables(64'h8000_0000_0000_00ff);
+    wait_acks();
+    cycles(100);
 
     // ring reset alone, then both together, at their minimum lengths
     begin

@@ -4,7 +4,7 @@ module ecb_tb;
   import ecb_model_pkg::*;
 
   localparam int LINK = 36;
-  localparam int WATCHDOG = 60000;
+  localparam int WATCHDOG = 200000;
 
   localparam int ADDR_ID = 8'h00;
   localparam int ADDR_WEIGHTS = 8'h02;
@@ -1105,7 +1105,9 @@ module ecb_tb;
     end
     if (echo != data)
       fail($sformatf("write reply to %02h carries %h, written %h", addr, echo, data));
-    if (status != 0)
+
+    // a core reset asserted during the access clears what the write set
+    if (status != 0 || core_assert > first)
       return status;
     case (addr)
       ADDR_WEIGHTS: begin
