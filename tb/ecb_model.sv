@@ -404,6 +404,7 @@ package ecb_model_pkg;
       // that began this epoch is never the previous visit of a word
       first_clean = start;
       map_pending = 0;
+      map_edge = FAR;
       for (int p2 = 0; p2 < 64; p2++)
         bucket_at[p2] = start;
       marker = new(start - 1000, 0);
@@ -417,6 +418,9 @@ package ecb_model_pkg;
     // somewhere between the start of its ring access and its reply
     bit map_pending;
     int map_before;
+
+    // edge at which the first write's restart flits are queued, when a run knows it
+    int map_edge;
 
     function void die_map_request(int value, int first, int number);
       if (!running || south_started)
@@ -584,7 +588,7 @@ package ecb_model_pkg;
     // the die and sends a new restart flit once its clearing sweep is done.
     function void remote_request(int r, int at);
       tx_item_c item;
-      if (!south_started || map_pending)
+      if (!south_started || (map_pending && at + 1 < map_edge))
         return;
       if (clearing[r] && !(exact_restart && restart_queued_by(r, at + 1))) begin
         requests_ignored++;

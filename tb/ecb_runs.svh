@@ -425,7 +425,7 @@
           read_value(ADDR_ID, value);
         end
       end
-      $display("ring reset in %0d clk_ring cycles of a %s, the last %0d after its response", offsets, kind == 0 ? "write" : "read", after);
+      $display("ring reset in %0d clk_ring cycles of a %0s, the last %0d after its response", offsets, kind == 0 ? "write" : "read", after);
       if (!replied)
         fail("ring access never completed ahead of a ring reset");
     end
@@ -697,7 +697,7 @@
         if (value != 0)
           fail($sformatf("RATE_DATA_LO reads %h after a core reset in cycle %0d of its write", value, j));
       end
-      $display("core reset in %0d clk_core cycles of a ring %s: status 0 in %0d, status 1 in %0d", offsets, kind == 0 ? "write" : "read", answered[0], answered[1]);
+      $display("core reset in %0d clk_core cycles of a ring %0s: status 0 in %0d, status 1 in %0d", offsets, kind == 0 ? "write" : "read", answered[0], answered[1]);
       if (!replied)
         fail("ring access never completed ahead of a core reset");
     end
@@ -1717,7 +1717,93 @@
                        restart_tx_count[1], k == 2 ? 1 : 3, count));
     end
     model.exact_restart = 0;
+    first_map_write();
     for (int d = 1; d < 4; d++)
       rd_gen[d] = 1;
     finish_run();
+  endtask
+
+  // The first DIE_MAP write after a core reset performed at a clk_half edge and off it. The
+  // node raises its request at the clk_ring edge after the one that takes the packet's last
+  // word, and the core side performs the write at the third clk_core edge after that, behind
+  // the two-flop synchronizer. The restart flits must then be queued at the next edge without
+  // a clk_half edge after the write's restart pulse (W + 2 off a clk_half edge, W + 3 at one),
+  // so a request of die 2 accepted at Q - 3 is discarded and one accepted at Q - 1 is taken.
+  task automatic first_map_write();
+    bit landed[2];
+    landed = '{0, 0};
+    model.exact_restart = 1;
+    for (int k = 0; k < 6 && !(landed[0] && landed[1]); k++) begin
+      int perform;
+      int half;
+      int queued;
+      int guard;
+      core_reset(16);
+      wait_up(40);
+      ring_cycles(k);
+      for (int d = 1; d < 4; d++)
+        restart_tx_at[d] = -1;
+      fork
+        restart_south(32'h39);
+        begin
+          realtime rise;
+          bit [255:0] f;
+          do begin
+            @(negedge clk_ring);
+            #1;
+          end while (!ring_busy);
+          rise = $realtime + 4.0;
+          perform = cyc + 2;
+          while (edge_time + (perform - cyc - 2) * edge_period <= rise)
+            perform++;
+          half = ((perform - epoch_p) & 1) == 0;
+          queued = perform + (half ? 3 : 2);
+          model.map_edge = queued;
+          f = '0;
+          f[1:0] = 2;
+          f[3:2] = 2;
+          rx_push(queued - 5, f);
+          rx_push(queued - 3, f);
+        end
+      join
+      landed[half] = 1;
+
+      // the core restart flits, then die 2 restarted by the request accepted at Q - 1
+      guard = 0;
+      while (restart_tx_at[1] < 0 && restart_tx_at[2] < 0 && restart_tx_at[3] < 0 && guard < 200) begin
+        cycles(1);
+        guard++;
+      end
+      begin
+        int first;
+        first = FAR;
+        for (int d = 1; d < 4; d++)
+          if (restart_tx_at[d] >= 0)
+            first = min2(first, restart_tx_at[d]);
+        $display("first DIE_MAP write performed at edge %0d (%0s a clk_half edge), restart flits queued at %0d, first transferred at Q + %0d",
+                 perform, half ? "at" : "off", queued, first - queued);
+        if (first != queued + 3)
+          fail($sformatf("first restart flit transferred at edge %0d, expected %0d after the write at edge %0d", first, queued + 3, perform));
+      end
+      wait_until(restart_tx_at[2] + LINK + 2);
+      rd_restarts[2] = 1;
+      guard = 0;
+      while (restart_tx_count[2] != 1 && guard < 400) begin
+        cycles(1);
+        guard++;
+      end
+      $display("  die 2 restart flit with die restart count %0d transferred at Q + %0d", restart_tx_count[2], restart_tx_at[2] - queued);
+      if (restart_tx_count[2] != 1 || restart_tx_at[2] != queued - 1 + DIE_RESTART_QUEUED + 3)
+        fail($sformatf("die 2 restart flit at edge %0d, expected %0d for the request accepted at Q - 1 alone", restart_tx_at[2], queued - 1 + DIE_RESTART_QUEUED + 3));
+      guard = 0;
+      while (!(model.acked[1] && model.acked[2] && model.acked[3]) && guard < 400) begin
+        cycles(1);
+        guard++;
+      end
+      if (!model.acked[2] || ack_rx_count[2] != 1)
+        fail("die 2 not acknowledged with die restart count 1 after the request at Q - 1");
+    end
+    model.exact_restart = 0;
+    if (!(landed[0] && landed[1]))
+      fail("the first DIE_MAP write never landed both at a clk_half edge and off it");
   endtask

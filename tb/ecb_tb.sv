@@ -77,8 +77,14 @@ module ecb_tb;
     end
   end
 
-  always @(posedge clk_core)
+  realtime edge_time = 0;
+  realtime edge_period = 1.111;
+
+  always @(posedge clk_core) begin
     cyc <= cyc + 1;
+    edge_period = $realtime - edge_time;
+    edge_time = $realtime;
+  end
 
   always @(posedge clk_ring)
     ring_cyc <= ring_cyc + 1;
