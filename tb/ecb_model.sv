@@ -239,6 +239,8 @@ package ecb_model_pkg;
     int window_used_max;
     int window_blocked;
     int token_uses;
+    int slot_ahead;
+    int slot_ahead_granted;
     int clean_at[128];
     int clean_sweep[128];
     int sweep_max;
@@ -1569,6 +1571,19 @@ package ecb_model_pkg;
           end
           if (!seen_on[d] && can_on[d] && window_maybe[d])
             window_blocked++;
+
+          // a report of the word seven ahead that may be taken now never takes this slot
+          if ((w & 1) == (k & 1) && can_on[d] && !can_off[d]) begin
+            bit ahead;
+            ahead = 0;
+            foreach (reports[d][i])
+              if (!reports[d][i].used && reports[d][i].w == ((w + 7) & 127) && reports[d][i].xlo <= t + 8 && reports[d][i].xhi >= t + 8)
+                ahead = 1;
+            if (ahead) begin
+              slot_ahead++;
+              slot_ahead_granted += v.remote_has[d];
+            end
+          end
         end
       end
 

@@ -1074,8 +1074,13 @@
 
     // A report of one word landing around its visit, words 40, 56 and 72 for dies 1, 2 and 3.
     // Each offset is tried in two sweeps running, so that the word's report slots are open
-    // in one of them.
+    // in one of them. Words 33, 49 and 65 are deep on the same dies, so that a report that
+    // took the slot of the word seven behind its own would cost that word its grant.
     deep_remote(1, 0, 511, 1, 0);
+    for (int d = 1; d < 4; d++) begin
+      deep_remote(d, 4 * (17 + 16 * d), 4 * (17 + 16 * d) + 3, 1, 3000);
+      rx_push(cyc + LINK, data_flit(d, 17 + 16 * d));
+    end
     cycles(300);
     for (int d = 1; d < 4; d++) begin
       rd_gen[d] = 0;
@@ -1083,6 +1088,8 @@
       for (int c = 0; c < 4; c++)
         rd_backlog[d][4 * (24 + 16 * d) + c] = 2 + c;
     end
+    model.slot_ahead = 0;
+    model.slot_ahead_granted = 0;
     for (int k = 0; k < 56; k++) begin
       int t;
       int offset;
@@ -1099,6 +1106,9 @@
     end
     for (int d = 1; d < 4; d++)
       rd_gen[d] = 1;
+    $display("visits of words 33, 49 and 65 open to a report of the word seven ahead: %0d, granted to that die %0d", model.slot_ahead, model.slot_ahead_granted);
+    if (model.slot_ahead_granted == 0)
+      fail("no visit granted while a report of the word seven ahead could have taken its slot");
     read_value(ADDR_HWM, value);
 
     // Depths over all 16 bits, the four dies of a class close together so that any bit of
