@@ -44,14 +44,16 @@
 
   // Grants are counted by visit, so every visit of the window must be resolved first. A visit
   // pair that leaves a credit or more in its bucket, paused or short of deficit on every die,
-  // defers at most the two increments of its sweep, and only such a bucket can reach its burst.
-  task automatic measure_rate(int first, int span, int returns_before[64], int returns_late[64], int returns_end[64]);
+  // defers at most the two increments of its sweep. Besides such a bucket, only one that a
+  // credit return lifts can reach its burst, by the excess that the return may bring.
+  task automatic measure_rate(int first, int span, int returns_before[64], int returns_late[64], int returns_end[64], int excess[64]);
     longint granted;
     longint supply;
     longint bursts;
     longint deferred;
     longint held;
     longint late;
+    longint over;
     longint floor;
     int undrained;
     int paused;
@@ -61,6 +63,7 @@
     deferred = 0;
     held = 0;
     late = 0;
+    over = 0;
     undrained = 0;
     paused = 0;
     for (int p = 0; p < 64; p++)
@@ -71,14 +74,15 @@
         deferred += 2 * longint'(model.rate_inc[p]) * model.undrained_pairs[p];
         held += model.pair_carry[p];
         late += returns_end[p] - returns_late[p];
+        over += excess[p];
         undrained += model.undrained_pairs[p];
         paused += model.paused_pairs[p];
       end
-    floor = supply - deferred - held - late;
+    floor = supply - deferred - held - late - over;
     $display("grant rate %.1f bytes per cycle, pacer rate with credit returns %.1f bytes per cycle over %0d cycles (%.1f%%)",
              real'(granted) / span, real'(supply) / span, span, 100.0 * real'(granted) / real'(supply));
-    $display("floor %.1f bytes per cycle: %0d of %0d visit pairs left a credit (%0d paused), deferring %.1f; held at the end %.1f, late returns %.1f",
-             real'(floor) / span, undrained, 20 * 64, paused, real'(deferred) / span, real'(held) / span, real'(late) / span);
+    $display("floor %.1f bytes per cycle: %0d of %0d visit pairs left a credit (%0d paused), deferring %.1f; held at the end %.1f, late returns %.1f, returns over a burst %.1f",
+             real'(floor) / span, undrained, 20 * 64, paused, real'(deferred) / span, real'(held) / span, real'(late) / span, real'(over) / span);
     $display("FIGURE workload_grant_permille %0d", int'(1000 * granted / supply));
     if (granted > supply + bursts)
       fail("grants exceed the pacer rate and the bursts");
@@ -92,6 +96,7 @@
     int returns_before[64];
     int returns_late[64];
     int returns_end[64];
+    int excess[64];
     boot(24, 5);
     restart_south(32'h39);
     write_ok(ADDR_WEIGHTS, 32'h1213);
@@ -118,13 +123,16 @@
     model.measure_from = first;
     model.measure_to = first + 2560;
     returns_before = returned_bytes;
+    excess = return_excess;
     cycles(2560 - 128);
     returns_late = returned_bytes;
     cycles(128);
     returns_end = returned_bytes;
+    foreach (excess[p])
+      excess[p] = return_excess[p] - excess[p];
     to_ns = int'(cyc * period_ns);
     cycles(100);
-    measure_rate(first, 2560, returns_before, returns_late, returns_end);
+    measure_rate(first, 2560, returns_before, returns_late, returns_end, excess);
     $display("FIGURE workload_from_ns %0d", int'(first * period_ns));
     $display("FIGURE workload_to_ns %0d", to_ns);
     pause_permille = 0;

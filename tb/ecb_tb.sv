@@ -192,6 +192,9 @@ module ecb_tb;
   int pause_permille = 0;
   bit [63:0] pause_next = '0;
   int returned_bytes[64];
+  int return_excess[64];
+  int recent_at[64][$];
+  int recent_bytes[64][$];
 
   // ring
   int ring_state = 1;
@@ -266,8 +269,10 @@ module ecb_tb;
       arrive_max[d] = 1;
       arrive_cap[d] = 0;
     end
-    for (int p = 0; p < 64; p++)
+    for (int p = 0; p < 64; p++) begin
       returned_bytes[p] = 0;
+      return_excess[p] = 0;
+    end
   endtask
 
   function bit [255:0] data_flit(int d, int w);
@@ -715,8 +720,28 @@ module ecb_tb;
           last_rx_data = n;
         if (sh_rx_flit[1:0] == 0 && model.acked[model.remote_of(sh_rx_flit[3:2])])
           for (int i = 0; i < 2; i++)
-            if (sh_rx_flit[84 + 16 * i + 15])
-              returned_bytes[sh_rx_flit[84 + 16 * i + 9 +: 6]] += 256 * sh_rx_flit[84 + 16 * i +: 4];
+            if (sh_rx_flit[84 + 16 * i + 15]) begin
+              int port;
+              int bytes;
+              port = sh_rx_flit[84 + 16 * i + 9 +: 6];
+              bytes = 256 * sh_rx_flit[84 + 16 * i +: 4];
+              returned_bytes[port] += bytes;
+
+              // what this return and those of the last sweep may lift a drained bucket past its burst
+              recent_at[port].push_back(n);
+              recent_bytes[port].push_back(bytes);
+              while (recent_at[port][0] < n - 168) begin
+                void'(recent_at[port].pop_front());
+                void'(recent_bytes[port].pop_front());
+              end
+              begin
+                int recent;
+                recent = 0;
+                foreach (recent_bytes[port][k])
+                  recent += recent_bytes[port][k];
+                return_excess[port] += min2(bytes, max2(0, 255 + 2 * model.rate_inc[port] + recent - model.rate_burst[port]));
+              end
+            end
       end
       if (nq_take) begin
         model.observe_local_report(n, nq_occ_data);
