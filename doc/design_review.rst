@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan went through two reviews before design work, each of which worked concrete cases through it by hand. Nothing was simulated for either review. Each finding below is restated with the fix that the specification now carries and the test or run that covers it. The state column gives the outcome of the bench runs and protocol models on commit ``f7dee79`` (rows C11 and M1: on commit ``db22b5e``, run restart number) and of the flow runs named, each on the commit that the runs table gives: "passed", "failing", "open", or "planned" where the test is in the test plan but has not been run yet. Failing runs are listed in the sign-off pending list with their cause.
+The plan went through two reviews before design work, each of which worked concrete cases through it by hand. Nothing was simulated for either review. Each finding below is restated with the fix that the specification now carries and the test or run that covers it. The state column gives the outcome of the bench runs and protocol models on commit ``f7dee79`` (rows C11 and M1: on commit ``db22b5e``, run restart number; rows C9 and P6: the bench on commit ``abbc097``) and of the flow runs named, each on the commit that the runs table gives: "passed", "failing", "open", or "planned" where the test is in the test plan but has not been run yet. Failing runs are listed in the sign-off pending list with their cause.
 
 First review
 ------------
@@ -206,7 +206,7 @@ The second review's fixes changed the architecture (pooled window, restart excha
      - A report taking the slot of word ``w - 7`` lands at the sweep's read edge of ``w`` in two separate macros.
      - low
      - That slot is never taken by a report of ``w``.
-     - ledger pipeline model
+     - ledger pipeline model; bench run ``ledger`` (a report of ``w`` queued when ``w - 7`` is in cycle 3, the die still granted ``w - 7``); the macro timing itself cannot show in a zero-delay simulation
      - passed
    * - C10
      - A rate write answered with status 1 can still have taken effect.
@@ -296,8 +296,8 @@ The restart number and the restart of one remote die (cases M1 and C11) changed 
      - A first ``DIE_MAP`` write landing at a clk_half edge while a request sits in the RX flit register is taken in zero-delay simulation and dropped in hardware.
      - low
      - The RTL already decides RX flits against a copy of ``DIE_MAP`` (``link_map``, ``link_number``) and a link-open flag, written once at the edge without a clk_half edge at which the core restart flits are queued. The specification (Flit layer, Clocks) and the interface specification (Reset and start) now say so.
-     - bench run ``remote_restart`` (request before the first ``DIE_MAP`` write discarded); no run drives the write at a clk_half edge
-     - passed; edge case open
+     - bench run ``remote_restart`` (request before the first ``DIE_MAP`` write discarded; the first write performed off a clk_half edge and at one, with restart requests of die 2 accepted at ``Q - 3`` discarded and at ``Q - 1`` taken)
+     - passed
    * - P7
      - ``DIE_MAP`` gives two remote dies one physical number, and the outcome of that die's flits is not stated.
      - low

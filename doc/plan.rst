@@ -145,7 +145,7 @@ Window size
 
 An entry lives about 88 to 90 core cycles: inserted at cycle 6, out by cycle 13, 72 cycles of link round trip, up to 6 cycles while the die's report waits behind the other dies' reports (one report per flit), and at least 4 cycles of unpacking and search. One grant word a cycle to any mix of remote dies therefore needs about 90 entries. A pooled window of ``3 * HIST_DEPTH`` entries sustains one remote grant word a cycle for ``HIST_DEPTH`` of 30 or more. Below 30 the fraction is about ``3 * HIST_DEPTH / 90`` of a word per cycle. One die alone can hold at most ``2 * HIST_DEPTH`` entries.
 
-``HIST_DEPTH`` was set to 24, the lowest accepted depth, after the first synthesis: at the planned 32 the block synthesized to 104,605 cells (16,539 flops), about twice the estimate of 50,000, and 24 is the setting nearest to it. At 24 the window sustains about 80% of one remote grant word a cycle when every word grants to remote dies, and one die alone about 53%. Local grants and words that grant to no remote die are not limited by the window. Per-die windows of ``HIST_DEPTH`` entries each would hold only ``HIST_DEPTH / 82`` when every word grants to all three dies (39% at 32), which is why the window is pooled. When the window is full, the remote dies are ineligible (section Die eligibility), so no grant is ever lost from it (review case R1).
+``HIST_DEPTH`` was set to 24, the lowest accepted depth, after the first synthesis: at the planned 32 the block synthesized to 104,605 cells (16,539 flops), about twice the estimate of 50,000, and 24 is the setting nearest to it. At 24 the window sustains about 80% of one remote grant word a cycle when every word grants to remote dies, and one die alone about 53%. Both figures are ceilings, because the other eligibility rules can only lower the share. Local grants and words that grant to no remote die are not limited by the window. Per-die windows of ``HIST_DEPTH`` entries each would hold only ``HIST_DEPTH / 82`` when every word grants to all three dies (39% at 32), which is why the window is pooled. When the window is full, the remote dies are ineligible (section Die eligibility), so no grant is ever lost from it (review case R1).
 
 Ledger write port
 -----------------
@@ -529,7 +529,7 @@ These checks are made in every run:
 * every ring reply is compared with the registers as written, and ``STATUS`` with the window entries that the grants and reports allow
 * the largest interval between two visits of one word is printed as ``FIGURE sweep_cycles``.
 
-States below are those of run fourth routed layout, which was built from commit ``d0123fe``, whose testbench and RTL are unchanged since. They come from its whole sign-off (bench, gatesim, coverage, mutants, equiv, rtl and crossings pass), from ``make scan-sim`` on its final database and from ``make xprop-sim``. The protocol models are from ``make model`` on commit ``824bfe7`` (four threads, the state counts of section Results). "Partial" means that the run covers the requirement except for what its row names.
+States below are those of run fourth routed layout, which was built from commit ``d0123fe``, whose RTL is unchanged since. They come from its whole sign-off (bench, gatesim, coverage, mutants, equiv, rtl and crossings pass), from ``make scan-sim`` on its final database and from ``make xprop-sim``. The testbench has gained checks since, and the rows that rest on them give the bench on commit ``abbc097`` (sign-off ``bench``, ``coverage`` and ``mutants`` on the RTL). The changed testbench has not been run on the netlists. The protocol models are from ``make model`` on commit ``824bfe7`` (four threads, the state counts of section Results). "Partial" means that the run covers the requirement except for what its row names.
 
 .. list-table::
    :header-rows: 1
@@ -565,19 +565,19 @@ States below are those of run fourth routed layout, which was built from commit 
      - passed
    * - reset in each cycle of a transfer between clocks
      - ``test=reset_min``, ``test=ring_reset``
-     - A 16-cycle core reset asserted in each of the two core cycles of an ``sh_rx`` and of an ``sh_tx`` transfer and in each of the four of an ``nq_occ`` transfer. A core reset as the ring node raises its request (read and write), a ring reset while the core side performs an access, and ring accesses in a core reset.
-     - partial: the ring to core handshake is hit at those points only, not in each cycle
+     - A 16-cycle core reset asserted in each of the two core cycles of an ``sh_rx`` and of an ``sh_tx`` transfer and in each of the four of an ``nq_occ`` transfer. A core reset as the ring node raises its request (read and write), a ring reset while the core side performs an access, and ring accesses in a core reset. The ring to core handshake is reset in each of its cycles, from the edge after the node takes the packet's last word until 30 core cycles after the response begins, when the acknowledge has fallen: ``test=reset_min`` gives a core reset in each of 75 clk_core cycles of a ``RATE_DATA_LO`` write and of an ``ID`` read, and ``test=ring_reset`` a ring reset in each of 11 clk_ring cycles of both. After a core reset the response must have status 0 or 1 and ``RATE_DATA_LO`` must read 0, so a request from before the reset is never performed. After a ring reset the write must have taken effect or not, and the next access must be answered.
+     - passed (bench on commit ``abbc097``: status 0 in 71 and status 1 in 4 of the 75 core resets of each access)
    * - divider phase after reset
      - ``test=reset_min`` (the checks of ``test=clocks``), every run, ``make xprop-sim``
      - Core resets of 16, 20 and 37 cycles. After each core reset of every run: ``sh_clk`` low, high, low in cycles ``P - 3`` to ``P - 1`` and high in every cycle ``P + 2k``, ``nc_qtr_phase`` high in exactly the cycles ``P + 4k``, and ``P`` within 64 cycles of the release. The same runs pass on both netlists. In the four-state simulation ``sh_clk`` and ``nc_qtr_phase`` are known from edge ``R``.
      - passed (edge ``R`` is internal and only bounded)
    * - sustained workload and its throughput
      - ``test=workload``
-     - All 64 ports enabled at 600 to 1,200 bytes per 64 cycles, arrivals on every die, pause and credit returns. Over 2,560 cycles after 1,200 of warm-up the grant rate is printed against the pacer's (873.5 of 911.4 bytes a cycle, 95.8%). The run fails when grants exceed the pacer and the bursts, and has no lower bound.
-     - partial: no lower bound
+     - All 64 ports enabled at 600 to 1,200 bytes per 64 cycles, arrivals on every queue of every die, pause and credit returns. Over 2,560 cycles after 1,200 of warm-up the grant rate is printed against the pacer's and ``FIGURE workload_grant_permille``. The run fails when grants exceed the pacer and the bursts, or fall below the floor of section Workload throughput.
+     - passed (bench on commit ``abbc097``: 896.9 of 915.7 bytes a cycle, 97.9%, floor 868.7)
    * - activity for power
      - sign-off ``power`` on ``test=workload``
-     - 76.51 mW at TT. The activity covers the whole run (15,212 ns, reset, initialization and warm-up included), because the power table of ``signoff/ecb.toml`` names no window. The window that the run prints (``FIGURE workload_from_ns``, ``workload_to_ns``) is not applied.
+     - 76.51 mW at TT. The activity covers the whole run (15,212 ns, reset, initialization and warm-up included), because the power table of ``signoff/ecb.toml`` names no window. The window that the run prints (``FIGURE workload_from_ns``, ``workload_to_ns``) is not applied. The figure is that of the workload before the queues of port 63 took arrivals, and power has not been run since.
      - passed (window not applied)
    * - every word each 128 cycles
      - every run, sign-off ``goals``
@@ -640,6 +640,50 @@ States below are those of run fourth routed layout, which was built from commit 
      - 1,039 of 1,039 lines and 398 of 398 branches, with two exclusions whose reasons are in ``signoff/ecb.toml``.
      - passed
 
+Workload throughput
+~~~~~~~~~~~~~~~~~~~
+
+In ``test=workload`` sixteen ports each run at increments of 600, 800, 1,000 and 1,200 bytes per 64 cycles, 900 bytes a cycle in all, and the remote dies return credits for 2% of the grant entries that they apply. Arrivals exceed what the pacer passes (about 2.8 credits a cycle on die 0 and 2 on each remote die, against 3.5), up to 24 credits a queue. Grants are counted by the visit that makes them. The window of 2,560 cycles is 20 sweeps, so it holds exactly 40 rate passes and 20 visit pairs (words ``2p`` and ``2p + 1``) of every port, and each bucket stands at the same point of its pass and visit cycle at both ends.
+
+A visit pair can take 64 credits, while a port gains at most 2 x 1,200 bytes between two pairs, so a pair normally leaves less than one credit in its bucket. It leaves more when the port is paused, or when no eligible die has a deficit on the port's classes because the credits in flight cover the depths last reported. Such a pair defers at most the two increments of its sweep. The burst limit of 4,096 bytes is above 2 x 1,200 + 255, so increments are lost at the burst only after a pair that left a credit, which the deferrals already bound, or when credit returns lift a drained bucket. A return can lose at most the part of ``255 + 2 * increment`` plus the returns of its port in the last 168 cycles (a sweep and the latest landing of a return) that lies above the burst, and never more than its own bytes. The run therefore fails when the bytes granted fall below
+
+``floor = supply - 2 * increment * (pairs that left a credit) - bytes left after each port's last pair - returns accepted in the last 128 cycles - what returns may lift past the burst``
+
+where the supply is the 40 increments of every port and the credit returns accepted in the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - expected
+     - bench on commit ``abbc097``, bytes a cycle
+   * - supply
+     - 900 plus about 2% in returns
+     - 915.7
+   * - paused pairs
+     - A pause transfer is offered in 3 cycles of 1,000, toggles one port and in one of four clears the vector, so about three ports are paused on average: 60 pairs, deferring up to 42 bytes a cycle.
+     - 32 pairs
+   * - pairs short of deficit
+     - a few, where the depths reported lag the arrivals
+     - 16 pairs, with the paused ones deferring 35.3
+   * - bytes left after the last pair
+     - at most 6.4 when every port's last pair drains its bucket below one credit, more where it left a credit
+     - 9.9
+   * - late returns
+     - about 1
+     - 0.8
+   * - returns past the burst
+     - below 1, on ports of 1,000 and 1,200 bytes after returns of more than 5 credits within a sweep
+     - 0.9
+   * - floor
+     - about 865
+     - 868.7
+   * - granted
+     -
+     - 896.9 (97.9% of the supply)
+
+Before the floor was added, the run measured 873.5 of 911.4 bytes a cycle, because the queues of port 63 had no arrivals other than those of its background queue, so about 17 bytes a cycle of its rate found no demand.
+
 Review findings
 ~~~~~~~~~~~~~~~
 
@@ -655,7 +699,7 @@ Each finding of the design review is covered as follows. The review names two ru
      - state
    * - R1, C3, C4, S3
      - ``test=window``, message model
-     - One die winning every word, and classes going to dies 1, 2, 3 and 1. With its reports held back each die alone stops at 48 entries and two dies at 72 (``STATUS``). The window is empty once every grant is reported. The model covers a full window and the span rule.
+     - One die winning every word, and classes going to dies 1, 2, 3 and 1. With its reports held back each die alone stops at 48 entries and two dies at 72 (``STATUS``). The window is empty once every grant is reported. The share of visits that insert an entry must stay within the ceiling of section Window size, computed from the entry life that the run measures: 0.352 against 0.556 for one die and 0.612 against 0.806 for three (bench on commit ``abbc097``). The model covers a full window and the span rule.
      - passed
    * - R2, S2
      - ``test=ledger``, pipeline model
@@ -702,9 +746,9 @@ Each finding of the design review is covered as follows. The review names two ru
      - A report retiring a grant of another word, and the span rule.
      - passed
    * - C9
-     - none
-     - The pipeline model holds the slot parity rule only and has no ``u_occ``. The reference model does not let a reservation of the slot of ``w - 7`` make a die ineligible, but no run builds that case, and the timing of two macros at one edge cannot show in a zero-delay simulation.
-     - not covered
+     - ``test=ledger``
+     - Words 33, 49 and 65 are deep on dies 1, 2 and 3 while the reports of words 40, 56 and 72 of the same dies land from 14 cycles before to 13 after their visits, so a report of word ``w`` is queued when ``w - 7`` is in cycle 3 with the sweep's parity. The reference model requires the die to stay eligible for ``w - 7`` then: 39 such visits, all granted (bench on commit ``abbc097``). The pipeline model holds the slot parity rule only and has no ``u_occ``. The hazard that the rule avoids, the read of ``u_occ`` and ``u_led`` of one die at the edge where the overwrite lands, is a matter of two macros' timing and cannot show in a zero-delay simulation.
+     - passed (macro timing not shown)
    * - C10
      - ``test=ring_reset``
      - A ``RATE_WRITE`` in a core reset is answered with status 1. The rate is written again before its port is enabled, so either outcome is allowed.
@@ -727,8 +771,8 @@ Each finding of the design review is covered as follows. The review names two ru
      - partial
    * - P6
      - ``test=remote_restart``
-     - A request before the first ``DIE_MAP`` write is discarded. No run makes the first ``DIE_MAP`` write land at a clk_half edge.
-     - partial
+     - A request before the first ``DIE_MAP`` write is discarded. After two more core resets the first ``DIE_MAP`` write is performed off a clk_half edge and at one (edge ``W``, taken as the third clk_core edge after the node raises its request, behind the two-flop synchronizer). The restart flits must be queued at ``Q = W + 2`` and ``Q = W + 3``, the first must leave at ``Q + 3``, a restart request of die 2 accepted at ``Q - 3`` must be discarded, and one accepted at ``Q - 1`` must restart die 2, whose restart flit leaves at ``E + 150`` (bench on commit ``abbc097``).
+     - passed
    * - P7
      - ``test=ring_config``
      - ``DIE_MAP`` 0x1d: ``STATUS`` bits 3:1 read 011, and only physical dies 1 and 3 are granted.
@@ -737,4 +781,4 @@ Each finding of the design review is covered as follows. The review names two ru
 What is not run
 ~~~~~~~~~~~~~~~
 
-No run judges the workload's throughput from below, and power takes its activity from the whole workload run rather than its measured window. The window fractions of section Window size (about 80% and 53%) are estimates that no run checks. ``test=window`` prints the fraction of visits that carry a remote grant, which also loses the words whose write slot a report takes. The ring to core handshake is not reset in each of its cycles. Review case C9 has no run, and cases P3, P4 and P6 are covered in part. The bench on the RTL starts from a zero state, and random starts are left to the netlists. No gate-level run has delays, the four-state simulation runs on the RTL alone, and the scan simulation shifts without a capture cycle. No multicycle path is used, so none needs an assertion.
+Power takes its activity from the whole workload run rather than its measured window, and from the workload as it was before the queues of port 63 took arrivals. The window fractions of section Window size are held as ceilings only. No run states a floor for them, because the specification does not size what else makes a remote die ineligible in ``test=window`` (write slots taken by its reports, which come every 4 or 12 cycles, the cap of ``2 * HIST_DEPTH`` entries a die, and entries freed in the last three cycles), so the share that a run must reach cannot be derived from it. Its entries also live 92 to 93 cycles, longer than the 88 to 90 of section Window size, because the testbench's dies report every 4 and 12 cycles rather than in every flit. In review case C9 the timing of two macros at one edge cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part. In review case P6 the edge of the write is derived from the two-flop synchronizer and is not seen at a port. The testbench of commit ``abbc097`` has run on the RTL only, and gatesim has not run it. The bench on the RTL starts from a zero state, and random starts are left to the netlists. No gate-level run has delays, the four-state simulation runs on the RTL alone, and the scan simulation shifts without a capture cycle. No multicycle path is used, so none needs an assertion.

@@ -41,7 +41,7 @@ Open:
 - Hold margin is thin: +1.2 ps at FF in both modes, on scan hops, and setup +7.3 ps at SS. Hold in flat timing at the die can read 4 to 6 ps worse than the block alone (integration notes, section Timing model). A hold margin of 15 ps after global route doubled the hold cells and left setup at -123.9 ps on the global route's estimate, so it was not kept (run fifth routed layout). The ECO's hold rounds can only slow SLVT buffers, since the kit's hold cells have no slower flavor among the libraries the flow reads.
 - Static IR drop: sign-off took every M9 supply strap as an ideal source along its length, so the block's 2.33% leaves the die 0.67% of the 3% budget (integration notes, section Power). No analysis with the die's real bumps has been run.
 - `make eco-reroute`, the ECO that adds cells and routes the changed nets again, stops before its detailed route (run ECO stage); it is not in the path to the final database.
-- Test plan gaps (specification, section Test plan): no lower bound on the workload's throughput; power takes its activity from the whole workload run; the ring-to-core handshake is reset at two points only; the window fractions are not checked; review case C9 has no run, and cases P3, P4 and P6 are covered in part.
+- Test plan gaps (specification, section Test plan, What is not run): power takes its activity from the whole workload run, and from the workload before port 63 took arrivals; the window fractions are checked as ceilings only; the macro timing of review case C9 cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part. The testbench's newer checks (workload floor, handshake resets, cases C9 and P6) have run on the RTL only, not on the netlists.
 - One mutant survives (`nc_qtr_phase`, interface specification, Reset and start): it changes the port only in the first six edges of a core reset, which the specification leaves free.
 - Hand-off views: `make handoff` ran end to end and passed on the fourth routed layout only (11 views written, 10 checks passed), in a folder of its own, not yet in its default folder or on the fifth layout, and release 1.0 is not named. The Liberty models' arcs are scalar and set from the block's own timing, and arcs of the divided clocks' ports are related to `clk_core` (integration notes, section Timing model).
 - The build of the fifth routed layout ran at two commits (`824bfe7` to global route, `aa243cf` from the hold stage on), and the sign-off that passed ran at `197660b` on that build; no single `make signoff` has run from an empty build at one commit.
