@@ -633,11 +633,11 @@ States below are those of run fourth routed layout, which was built from commit 
      - passed
    * - mutants
      - sign-off ``mutants`` (also ``make ci``)
-     - 30 of 30 over all modules and 19 of 20 in control logic. The survivor changes ``nc_qtr_phase`` only in the first six edges of a core reset, which the interface specification leaves free.
+     - 30 of 30 over all modules and 19 of 20 in control logic, also with the bench on commit ``abbc097``. The survivor changes ``nc_qtr_phase`` only in the first six edges of a core reset, which the interface specification leaves free.
      - passed
    * - coverage
      - sign-off ``coverage`` (also ``make ci``)
-     - 1,039 of 1,039 lines and 398 of 398 branches, with two exclusions whose reasons are in ``signoff/ecb.toml``.
+     - 1,039 of 1,039 lines and 398 of 398 branches, with two exclusions whose reasons are in ``signoff/ecb.toml``, also with the bench on commit ``abbc097``.
      - passed
 
 Workload throughput
