@@ -226,6 +226,12 @@ package ecb_model_pkg;
     // figures and counters
     int processed;
     int granted_bytes[64];
+    int measure_from;
+    int measure_to;
+    longint measured_bytes[64];
+    int pair_carry[64];
+    int undrained_pairs[64];
+    int paused_pairs[64];
     int granted_words;
     int remote_words;
     int north_words;
@@ -233,6 +239,8 @@ package ecb_model_pkg;
     int window_used_max;
     int window_blocked;
     int token_uses;
+    int slot_ahead;
+    int slot_ahead_granted;
     int clean_at[128];
     int clean_sweep[128];
     int sweep_max;
@@ -290,7 +298,13 @@ package ecb_model_pkg;
         rate_inc[p] = 0;
         rate_burst[p] = 0;
         granted_bytes[p] = 0;
+        measured_bytes[p] = 0;
+        pair_carry[p] = 0;
+        undrained_pairs[p] = 0;
+        paused_pairs[p] = 0;
       end
+      measure_from = FAR;
+      measure_to = FAR;
       for (int w = 0; w < 128; w++) begin
         clean_at[w] = -1;
         clean_sweep[w] = -1;
@@ -392,6 +406,7 @@ package ecb_model_pkg;
       // that began this epoch is never the previous visit of a word
       first_clean = start;
       map_pending = 0;
+      map_edge = FAR;
       for (int p2 = 0; p2 < 64; p2++)
         bucket_at[p2] = start;
       marker = new(start - 1000, 0);
@@ -405,6 +420,9 @@ package ecb_model_pkg;
     // somewhere between the start of its ring access and its reply
     bit map_pending;
     int map_before;
+
+    // edge at which the first write's restart flits are queued, when a run knows it
+    int map_edge;
 
     function void die_map_request(int value, int first, int number);
       if (!running || south_started)
@@ -572,7 +590,7 @@ package ecb_model_pkg;
     // the die and sends a new restart flit once its clearing sweep is done.
     function void remote_request(int r, int at);
       tx_item_c item;
-      if (!south_started || map_pending)
+      if (!south_started || (map_pending && at + 1 < map_edge))
         return;
       if (clearing[r] && !(exact_restart && restart_queued_by(r, at + 1))) begin
         requests_ignored++;
@@ -1553,6 +1571,19 @@ package ecb_model_pkg;
           end
           if (!seen_on[d] && can_on[d] && window_maybe[d])
             window_blocked++;
+
+          // a report of the word seven ahead that may be taken now never takes this slot
+          if ((w & 1) == (k & 1) && can_on[d] && !can_off[d]) begin
+            bit ahead;
+            ahead = 0;
+            foreach (reports[d][i])
+              if (!reports[d][i].used && reports[d][i].w == ((w + 7) & 127) && reports[d][i].xlo <= t + 8 && reports[d][i].xhi >= t + 8)
+                ahead = 1;
+            if (ahead) begin
+              slot_ahead++;
+              slot_ahead_granted += v.remote_has[d];
+            end
+          end
         end
       end
 
@@ -1662,6 +1693,24 @@ package ecb_model_pkg;
         debit_at[p].push_back(t + 7);
         debit_value[p].push_back(256 * sum);
         granted_bytes[p] += 256 * sum;
+        if (t >= measure_from && t < measure_to)
+          measured_bytes[p] += 256 * sum;
+      end
+
+      // what the port's two words left in its bucket
+      if ((w & 1) && t >= measure_from && t < measure_to) begin
+        int carry;
+        carry = 0;
+        foreach (buckets[bi])
+          if (bucket_ok[bi])
+            carry = max2(carry, buckets[bi] - 256 * sum);
+        pair_carry[p] = carry;
+        if (carry >= 256)
+          undrained_pairs[p]++;
+        if (paused || paused_at(p, t + 3))
+          paused_pairs[p]++;
+      end
+      if (sum > 0) begin
         granted_words++;
         word_grants[w]++;
       end

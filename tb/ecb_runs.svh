@@ -42,31 +42,61 @@
     background();
   endtask
 
-  task automatic measure_rate(int first, int bytes_before[64], int returns_before[64]);
+  // Grants are counted by visit, so every visit of the window must be resolved first. A visit
+  // pair that leaves a credit or more in its bucket, paused or short of deficit on every die,
+  // defers at most the two increments of its sweep. Besides such a bucket, only one that a
+  // credit return lifts can reach its burst, by the excess that the return may bring.
+  task automatic measure_rate(int first, int span, int returns_before[64], int returns_late[64], int returns_end[64], int excess[64]);
     longint granted;
     longint supply;
     longint bursts;
-    int span;
+    longint deferred;
+    longint held;
+    longint late;
+    longint over;
+    longint floor;
+    int undrained;
+    int paused;
     granted = 0;
     supply = 0;
     bursts = 0;
-    span = cyc - first;
+    deferred = 0;
+    held = 0;
+    late = 0;
+    over = 0;
+    undrained = 0;
+    paused = 0;
     for (int p = 0; p < 64; p++)
       if (sh_enable[p]) begin
-        granted += model.granted_bytes[p] - bytes_before[p];
-        supply += longint'(model.rate_inc[p]) * (span / 64) + returned_bytes[p] - returns_before[p];
+        granted += model.measured_bytes[p];
+        supply += longint'(model.rate_inc[p]) * (span / 64) + returns_end[p] - returns_before[p];
         bursts += model.rate_burst[p] + 256 * 40;
+        deferred += 2 * longint'(model.rate_inc[p]) * model.undrained_pairs[p];
+        held += model.pair_carry[p];
+        late += returns_end[p] - returns_late[p];
+        over += excess[p];
+        undrained += model.undrained_pairs[p];
+        paused += model.paused_pairs[p];
       end
+    floor = supply - deferred - held - late - over;
     $display("grant rate %.1f bytes per cycle, pacer rate with credit returns %.1f bytes per cycle over %0d cycles (%.1f%%)",
              real'(granted) / span, real'(supply) / span, span, 100.0 * real'(granted) / real'(supply));
+    $display("floor %.1f bytes per cycle: %0d of %0d visit pairs left a credit (%0d paused), deferring %.1f; held at the end %.1f, late returns %.1f, returns over a burst %.1f",
+             real'(floor) / span, undrained, 20 * 64, paused, real'(deferred) / span, real'(held) / span, real'(late) / span, real'(over) / span);
+    $display("FIGURE workload_grant_permille %0d", int'(1000 * granted / supply));
     if (granted > supply + bursts)
       fail("grants exceed the pacer rate and the bursts");
+    if (granted < floor)
+      fail($sformatf("grant rate %.1f bytes per cycle below the floor of %.1f", real'(granted) / span, real'(floor) / span));
   endtask
 
   task automatic run_workload();
     int first;
-    int bytes_before[64];
+    int to_ns;
     int returns_before[64];
+    int returns_late[64];
+    int returns_end[64];
+    int excess[64];
     boot(24, 5);
     restart_south(32'h39);
     write_ok(ADDR_WEIGHTS, 32'h1213);
@@ -81,17 +111,30 @@
       rd_return_permille[d] = 20;
     end
     workload_traffic(700, 500, 24);
+
+    // port 63 too, whose queues the common traffic leaves to the background word
+    for (int d = 0; d < 4; d++)
+      add_demand(d, 504, 511, 1);
     pause_permille = 3;
     cycles(1200);
+
+    // 2,560 cycles are 20 sweeps and 40 rate passes of every port
     first = cyc;
-    for (int p = 0; p < 64; p++) begin
-      bytes_before[p] = model.granted_bytes[p];
-      returns_before[p] = returned_bytes[p];
-    end
-    cycles(2560);
-    measure_rate(first, bytes_before, returns_before);
+    model.measure_from = first;
+    model.measure_to = first + 2560;
+    returns_before = returned_bytes;
+    excess = return_excess;
+    cycles(2560 - 128);
+    returns_late = returned_bytes;
+    cycles(128);
+    returns_end = returned_bytes;
+    foreach (excess[p])
+      excess[p] = return_excess[p] - excess[p];
+    to_ns = int'(cyc * period_ns);
+    cycles(100);
+    measure_rate(first, 2560, returns_before, returns_late, returns_end, excess);
     $display("FIGURE workload_from_ns %0d", int'(first * period_ns));
-    $display("FIGURE workload_to_ns %0d", int'(cyc * period_ns));
+    $display("FIGURE workload_to_ns %0d", to_ns);
     pause_permille = 0;
     finish_run();
   endtask
@@ -351,6 +394,51 @@
     read_value(ADDR_WEIGHTS, value);
     cycles(300);
 
+    // A ring reset in each clk_ring cycle of an access, from the edge after the one that takes
+    // the packet's last word until the acknowledge has fallen after the response. A write may take effect or not, and
+    // the next access must wait for the old handshake to end.
+    for (int kind = 0; kind < 2; kind++) begin
+      int offsets;
+      int after;
+      bit replied;
+      replied = 0;
+      after = 0;
+      offsets = 0;
+      for (int j = 0; after < 3 && j < 40; j++) begin
+        logic [31:0] written;
+        written = 32'h3c00_0000 | (kind << 16) | j;
+        fork
+          if (kind == 0)
+            reg_write(ADDR_RATE_LO, written, status);
+          else
+            reg_read(ADDR_ID, value, status);
+          begin
+            while (!ring_busy)
+              ring_cycles(1);
+            ring_cycles(j);
+            rst_ring_n = 0;
+            ring_cycles(4);
+            rst_ring_n = 1;
+          end
+        join
+        replied = status >= 0;
+        after += replied;
+        offsets++;
+        if (kind == 0 && status < 0) begin
+          read_either(ADDR_RATE_LO, sh_rate_lo, written, -1, seen);
+          sh_rate_lo = seen;
+        end else if (kind == 0) begin
+          read_value(ADDR_RATE_LO, value);
+        end else begin
+          read_value(ADDR_ID, value);
+        end
+      end
+      $display("ring reset in %0d clk_ring cycles of a %0s, the last %0d after its response", offsets, kind == 0 ? "write" : "read", after);
+      if (!replied)
+        fail("ring access never completed ahead of a ring reset");
+    end
+    cycles(100);
+
     // A core reset as the node raises its request, for a read and for a write. The reset is
     // asserted while the last word of the packet is offered, so that the node still sees
     // core_ready high and the core side never performs the access.
@@ -578,6 +666,54 @@
         cycles(150);
       end
 
+    // A core reset in each clk_core cycle of a ring access, from the edge after the one that
+    // takes the packet's last word until the acknowledge has fallen after the response. A write answered with
+    // status 0 or 1 is cleared by the reset either way, and a request from before the
+    // reset must never be performed after it.
+    for (int kind = 0; kind < 2; kind++) begin
+      int offsets;
+      int answered[2];
+      bit replied;
+      replied = 0;
+      offsets = 0;
+      answered = '{0, 0};
+      for (int j = 0; !replied && j < 120; j++) begin
+        logic [31:0] value;
+        int status;
+        fork
+          if (kind == 0)
+            reg_write(ADDR_RATE_LO, 32'h6900_0000 | j, status);
+          else
+            reg_read(ADDR_ID, value, status);
+          begin
+            do begin
+              @(negedge clk_ring);
+              #1;
+            end while (!ring_busy);
+            cycles(j);
+            core_reset(16);
+          end
+        join
+        replied = status == 0 && access_last + 30 < core_assert;
+        if (status == 0 || status == 1)
+          answered[status]++;
+        else
+          fail($sformatf("ring %s met by a core reset got no response", kind == 0 ? "write" : "read"));
+        offsets++;
+        wait_up(40);
+        read_value(ADDR_RATE_LO, value);
+        if (value != 0)
+          fail($sformatf("RATE_DATA_LO reads %h after a core reset in cycle %0d of its write", value, j));
+      end
+      $display("core reset in %0d clk_core cycles of a ring %0s: status 0 in %0d, status 1 in %0d", offsets, kind == 0 ? "write" : "read", answered[0], answered[1]);
+      if (!replied)
+        fail("ring access never completed ahead of a core reset");
+    end
+    restart_south(32'h39);
+    set_enables(64'h8000_0000_0000_00ff);
+    wait_acks();
+    cycles(100);
+
     // ring reset alone, then both together, at their minimum lengths
     begin
       logic [31:0] value;
@@ -786,6 +922,8 @@
     cycles(300);
     words = model.remote_words;
     visits = model.processed;
+    model.life_sum = 0;
+    model.life_count = 0;
     for (int i = 0; i < 4; i++) begin
       cycles(150);
       read_value(ADDR_STATUS, value);
@@ -793,8 +931,7 @@
     end
     $display("one die: remote grant words on %0d of %0d visits, window-limited visits %0d, grant to covering report %0d cycles on average",
              model.remote_words - words, model.processed - visits, model.window_blocked, model.life_count > 0 ? model.life_sum / model.life_count : 0);
-    model.life_sum = 0;
-    model.life_count = 0;
+    window_ceiling(model.remote_words - words, model.processed - visits, 48);
 
     // each word's classes go to dies 1, 2, 3 and 1
     clear_demand();
@@ -816,6 +953,8 @@
     cycles(400);
     words = model.remote_words;
     visits = model.processed;
+    model.life_sum = 0;
+    model.life_count = 0;
     for (int i = 0; i < 4; i++) begin
       cycles(150);
       read_value(ADDR_STATUS, value);
@@ -823,6 +962,7 @@
     end
     $display("three dies per word: remote grant words on %0d of %0d visits, window-limited visits %0d, grant to covering report %0d cycles on average",
              model.remote_words - words, model.processed - visits, model.window_blocked, model.life_count > 0 ? model.life_sum / model.life_count : 0);
+    window_ceiling(model.remote_words - words, model.processed - visits, 72);
     for (int d = 1; d < 4; d++) begin
       deep_remote(d, 0, 511, 1, 0);
       rd_steady[d] = 0;
@@ -867,6 +1007,22 @@
     if (value[15:8] != 0)
       fail($sformatf("window entries %0d with every grant reported", value[15:8]));
     finish_run();
+  endtask
+
+  // An entry lives from the close of cycle 6 to a search at least two cycles after the report
+  // that covers it, and three freed entries may still count, so the window bounds the share
+  // of visits that insert an entry.
+  task automatic window_ceiling(int words, int visits, int entries);
+    real life;
+    real share;
+    real ceiling;
+    life = model.life_count > 0 ? real'(model.life_sum) / model.life_count - 6 + 2 : 1.0;
+    share = real'(words) / visits;
+    ceiling = (entries + 3) / life;
+    $display("  share %.3f, entry life at least %.1f cycles, window ceiling %.3f (%0d entries), mean entries %.1f",
+             share, life, ceiling, entries, share * life);
+    if (share > ceiling)
+      fail($sformatf("%.3f of visits inserted window entries, above the %.3f that %0d entries of %.1f cycles allow", share, ceiling, entries, life));
   endtask
 
   // Reports of the dies in the mask are held back after a while, so that the entries in
@@ -926,8 +1082,13 @@
 
     // A report of one word landing around its visit, words 40, 56 and 72 for dies 1, 2 and 3.
     // Each offset is tried in two sweeps running, so that the word's report slots are open
-    // in one of them.
+    // in one of them. Words 33, 49 and 65 are deep on the same dies, so that a report that
+    // took the slot of the word seven behind its own would cost that word its grant.
     deep_remote(1, 0, 511, 1, 0);
+    for (int d = 1; d < 4; d++) begin
+      deep_remote(d, 4 * (17 + 16 * d), 4 * (17 + 16 * d) + 3, 1, 3000);
+      rx_push(cyc + LINK, data_flit(d, 17 + 16 * d));
+    end
     cycles(300);
     for (int d = 1; d < 4; d++) begin
       rd_gen[d] = 0;
@@ -935,6 +1096,8 @@
       for (int c = 0; c < 4; c++)
         rd_backlog[d][4 * (24 + 16 * d) + c] = 2 + c;
     end
+    model.slot_ahead = 0;
+    model.slot_ahead_granted = 0;
     for (int k = 0; k < 56; k++) begin
       int t;
       int offset;
@@ -951,6 +1114,9 @@
     end
     for (int d = 1; d < 4; d++)
       rd_gen[d] = 1;
+    $display("visits of words 33, 49 and 65 open to a report of the word seven ahead: %0d, granted to that die %0d", model.slot_ahead, model.slot_ahead_granted);
+    if (model.slot_ahead_granted == 0)
+      fail("no visit granted while a report of the word seven ahead could have taken its slot");
     read_value(ADDR_HWM, value);
 
     // Depths over all 16 bits, the four dies of a class close together so that any bit of
@@ -1569,7 +1735,93 @@
                        restart_tx_count[1], k == 2 ? 1 : 3, count));
     end
     model.exact_restart = 0;
+    first_map_write();
     for (int d = 1; d < 4; d++)
       rd_gen[d] = 1;
     finish_run();
+  endtask
+
+  // The first DIE_MAP write after a core reset performed at a clk_half edge and off it. The
+  // node raises its request at the clk_ring edge after the one that takes the packet's last
+  // word, and the core side performs the write at the third clk_core edge after that, behind
+  // the two-flop synchronizer. The restart flits must then be queued at the next edge without
+  // a clk_half edge after the write's restart pulse (W + 2 off a clk_half edge, W + 3 at one),
+  // so a request of die 2 accepted at Q - 3 is discarded and one accepted at Q - 1 is taken.
+  task automatic first_map_write();
+    bit landed[2];
+    landed = '{0, 0};
+    model.exact_restart = 1;
+    for (int k = 0; k < 6 && !(landed[0] && landed[1]); k++) begin
+      int perform;
+      int half;
+      int queued;
+      int guard;
+      core_reset(16);
+      wait_up(40);
+      ring_cycles(k);
+      for (int d = 1; d < 4; d++)
+        restart_tx_at[d] = -1;
+      fork
+        restart_south(32'h39);
+        begin
+          realtime rise;
+          bit [255:0] f;
+          do begin
+            @(negedge clk_ring);
+            #1;
+          end while (!ring_busy);
+          rise = $realtime + 4.0;
+          perform = cyc + 2;
+          while (edge_time + (perform - cyc - 2) * edge_period <= rise)
+            perform++;
+          half = ((perform - epoch_p) & 1) == 0;
+          queued = perform + (half ? 3 : 2);
+          model.map_edge = queued;
+          f = '0;
+          f[1:0] = 2;
+          f[3:2] = 2;
+          rx_push(queued - 5, f);
+          rx_push(queued - 3, f);
+        end
+      join
+      landed[half] = 1;
+
+      // the core restart flits, then die 2 restarted by the request accepted at Q - 1
+      guard = 0;
+      while (restart_tx_at[1] < 0 && restart_tx_at[2] < 0 && restart_tx_at[3] < 0 && guard < 200) begin
+        cycles(1);
+        guard++;
+      end
+      begin
+        int first;
+        first = FAR;
+        for (int d = 1; d < 4; d++)
+          if (restart_tx_at[d] >= 0)
+            first = min2(first, restart_tx_at[d]);
+        $display("first DIE_MAP write performed at edge %0d (%0s a clk_half edge), restart flits queued at %0d, first transferred at Q + %0d",
+                 perform, half ? "at" : "off", queued, first - queued);
+        if (first != queued + 3)
+          fail($sformatf("first restart flit transferred at edge %0d, expected %0d after the write at edge %0d", first, queued + 3, perform));
+      end
+      wait_until(restart_tx_at[2] + LINK + 2);
+      rd_restarts[2] = 1;
+      guard = 0;
+      while (restart_tx_count[2] != 1 && guard < 400) begin
+        cycles(1);
+        guard++;
+      end
+      $display("  die 2 restart flit with die restart count %0d transferred at Q + %0d", restart_tx_count[2], restart_tx_at[2] - queued);
+      if (restart_tx_count[2] != 1 || restart_tx_at[2] != queued - 1 + DIE_RESTART_QUEUED + 3)
+        fail($sformatf("die 2 restart flit at edge %0d, expected %0d for the request accepted at Q - 1 alone", restart_tx_at[2], queued - 1 + DIE_RESTART_QUEUED + 3));
+      guard = 0;
+      while (!(model.acked[1] && model.acked[2] && model.acked[3]) && guard < 400) begin
+        cycles(1);
+        guard++;
+      end
+      if (!model.acked[2] || ack_rx_count[2] != 1)
+        fail("die 2 not acknowledged with die restart count 1 after the request at Q - 1");
+    end
+    model.exact_restart = 0;
+    if (!(landed[0] && landed[1]))
+      fail("the first DIE_MAP write never landed both at a clk_half edge and off it");
   endtask

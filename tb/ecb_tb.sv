@@ -4,7 +4,7 @@ module ecb_tb;
   import ecb_model_pkg::*;
 
   localparam int LINK = 36;
-  localparam int WATCHDOG = 60000;
+  localparam int WATCHDOG = 200000;
 
   localparam int ADDR_ID = 8'h00;
   localparam int ADDR_WEIGHTS = 8'h02;
@@ -77,8 +77,14 @@ module ecb_tb;
     end
   end
 
-  always @(posedge clk_core)
+  realtime edge_time = 0;
+  realtime edge_period = 1.111;
+
+  always @(posedge clk_core) begin
     cyc <= cyc + 1;
+    edge_period = $realtime - edge_time;
+    edge_time = $realtime;
+  end
 
   always @(posedge clk_ring)
     ring_cyc <= ring_cyc + 1;
@@ -186,6 +192,9 @@ module ecb_tb;
   int pause_permille = 0;
   bit [63:0] pause_next = '0;
   int returned_bytes[64];
+  int return_excess[64];
+  int recent_at[64][$];
+  int recent_bytes[64][$];
 
   // ring
   int ring_state = 1;
@@ -260,8 +269,10 @@ module ecb_tb;
       arrive_max[d] = 1;
       arrive_cap[d] = 0;
     end
-    for (int p = 0; p < 64; p++)
+    for (int p = 0; p < 64; p++) begin
       returned_bytes[p] = 0;
+      return_excess[p] = 0;
+    end
   endtask
 
   function bit [255:0] data_flit(int d, int w);
@@ -709,8 +720,28 @@ module ecb_tb;
           last_rx_data = n;
         if (sh_rx_flit[1:0] == 0 && model.acked[model.remote_of(sh_rx_flit[3:2])])
           for (int i = 0; i < 2; i++)
-            if (sh_rx_flit[84 + 16 * i + 15])
-              returned_bytes[sh_rx_flit[84 + 16 * i + 9 +: 6]] += 256 * sh_rx_flit[84 + 16 * i +: 4];
+            if (sh_rx_flit[84 + 16 * i + 15]) begin
+              int port;
+              int bytes;
+              port = sh_rx_flit[84 + 16 * i + 9 +: 6];
+              bytes = 256 * sh_rx_flit[84 + 16 * i +: 4];
+              returned_bytes[port] += bytes;
+
+              // what this return and those of the last sweep may lift a drained bucket past its burst
+              recent_at[port].push_back(n);
+              recent_bytes[port].push_back(bytes);
+              while (recent_at[port][0] < n - 168) begin
+                void'(recent_at[port].pop_front());
+                void'(recent_bytes[port].pop_front());
+              end
+              begin
+                int recent;
+                recent = 0;
+                foreach (recent_bytes[port][k])
+                  recent += recent_bytes[port][k];
+                return_excess[port] += min2(bytes, max2(0, 255 + 2 * model.rate_inc[port] + recent - model.rate_burst[port]));
+              end
+            end
       end
       if (nq_take) begin
         model.observe_local_report(n, nq_occ_data);
@@ -1105,7 +1136,9 @@ module ecb_tb;
     end
     if (echo != data)
       fail($sformatf("write reply to %02h carries %h, written %h", addr, echo, data));
-    if (status != 0)
+
+    // a core reset asserted during the access clears what the write set
+    if (status != 0 || core_assert > first)
       return status;
     case (addr)
       ADDR_WEIGHTS: begin
