@@ -50,7 +50,7 @@ First review
      - In a four-state simulation the dividers start unknown, so the divided domains never see a known reset.
      - high
      - The sequencer resets and restarts the dividers inside the reset and holds the divided resets for two own edges after.
-     - four-state Icarus simulation; divider run ``clocks``
+     - four-state simulation (``make xprop-sim``); the divider checks of ``test=clocks``, which open bench run ``reset_min``
      - divider run passed; four-state run (``make xprop-sim``) passed
    * - R7
      - The core logic enters reset before the divided domains, so a flit accepted in between is lost, and ``sh_tx_valid`` keeps presenting an old flit.
@@ -92,7 +92,7 @@ First review
      - A word that grants to three remote dies needs three flits, so the third leaves after cycle 13.
      - low
      - The 13-cycle figure is for an isolated grant; the packer's order among dies is specified.
-     - bench run ``latency`` (isolated grant and the three-die case)
+     - bench run ``local``, whose first part holds the checks of ``test=latency`` (isolated grant and the three-die case)
      - passed
 
 Second review
@@ -194,7 +194,7 @@ The second review's fixes changed the architecture (pooled window, restart excha
      - A TX queue written at the close of cycle 6 changes at a clk_half edge for odd words, against the off-phase rule.
      - medium
      - Odd words' entries are staged one cycle.
-     - bench run ``latency`` (odd and even words within 13 cycles)
+     - bench run ``local``, whose first part holds the checks of ``test=latency`` (odd and even words within 13 cycles)
      - passed
    * - C8
      - Die 0 with a full local count wins the class with a count of 0, so no die gets it.
