@@ -236,7 +236,7 @@ These are 808 signal pins. The full table, with the direction, edge, layer, posi
 
 Every budget is an input or output delay of the sign-off constraints in the functional mode. It counts from the mean arrival of the port's clock at the block's own port registers, except on the south edge, where it counts from the ``sh_clk`` edge at the ``sh_clk`` pin. The minimum delay is 0 on every port. The block's share of a clk_core path is therefore 1.111 - 0.450 - 0.033 = 0.628 ns, where 0.033 ns is the setup uncertainty, and the outside has the 450 ps. In its own analysis every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output has a load of 5 fF. In the shift mode every port is timed at 50% of the 10 ns period.
 
-Worst slack of the port paths in the block's own sign-off (fourth routed layout, functional mode), inputs and outputs together:
+The worst slack of the port paths in the fifth routed layout, in the functional mode with inputs and outputs together, is given below. Each corner was timed in its own OpenSTA session on the sign-off's final netlist, extracted parasitics and constraints, and the worst slack of the whole block in each session equals the sign-off's (setup +7.3 ps at SS, hold +1.2 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -245,32 +245,32 @@ Worst slack of the port paths in the block's own sign-off (fourth routed layout,
      - setup at SS (ps)
      - hold at FF (ps)
    * - ``nc_gnt_``
-     - 184.3
-     - 56.0
+     - 171.0
+     - 42.8
    * - ``nc_pause_``
-     - 329.7
-     - 33.7
+     - 336.9
+     - 36.2
    * - ``nc_qtr_phase``
-     - 444.4
-     - 75.7
+     - 456.2
+     - 67.5
    * - ``nq_occ_``
-     - 1,992.0
-     - 16.3
+     - 1,992.6
+     - 13.7
    * - ``sh_tx_``
-     - 551.5
-     - 12.7
+     - 569.0
+     - 12.8
    * - ``sh_rx_``
-     - 665.6
-     - 13.8
+     - 690.7
+     - 15.6
    * - ``rw_``
-     - 4,275.5
-     - 29.5
+     - 4,275.4
+     - 23.7
    * - ``re_``
-     - 4,143.3
-     - 123.4
+     - 4,200.1
+     - 105.7
    * - ``scan_in``, ``scan_out``
-     - 211.4
-     - 12.6
+     - 222.5
+     - 5.9
 
 Clocks
 ------
