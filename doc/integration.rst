@@ -500,7 +500,7 @@ The die holds ``scan_mode`` and ``scan_en`` at 0 in functional operation, and th
      - west, 80.748
      - west, 84.876
 
-The chains were traced in the fourth routed layout's final netlist, and all 15,788 scan flops are on them. The kit's scan flop has only an inverted output, so every hop inverts, and a chain with an odd number of flops returns its input inverted. The two divider registers stand in the middle of the clk_core run of chain 7. Chain 8 holds the clk_ring registers alone, so no chain crosses the asynchronous boundary and none needs a lockup latch. The scan shift simulation of that layout passed through all nine chains.
+The chains were traced in the final netlist of the fifth routed layout, and all 15,788 scan flops are on them. Each flop's clock is the one that reaches it under the functional mode's constraints, and the scan ports' positions are those of the final database's terminals. The kit's scan flop has only an inverted output, so every hop inverts, and a chain with an odd number of flops returns its input inverted. The two divider registers stand in the middle of the clk_core run of chain 7. Chain 8 holds the clk_ring registers alone, so no chain crosses the asynchronous boundary and none needs a lockup latch. The scan shift simulation of that layout passed through all nine chains.
 
 The scan enable tree is built again after global placement from the placed positions, 16 loads to a first-level buffer, and no scan enable pin misses the slew limit in the fifth routed layout (worst slew of any pin 306.9 ps at SS, 320 ps allowed).
 
