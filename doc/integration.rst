@@ -507,7 +507,7 @@ The scan enable tree is built again after global placement from the placed posit
 Estimates
 ---------
 
-The register files have a typical Liberty view only. Sign-off applies it at every corner with a derate of 0.90 early and 1.10 late (specification, section Timing budgets), so every timing figure at a register file pin is an estimate. The worst slacks of these paths in the fourth routed layout are:
+The register files have a typical Liberty view only. Sign-off applies it at every corner with a derate of 0.90 early and 1.10 late (specification, section Timing budgets), so every timing figure at a register file pin is an estimate. The worst slacks of these paths in the fifth routed layout, in the functional mode and timed as the port paths are (section Ports), are:
 
 .. list-table::
    :header-rows: 1
@@ -516,10 +516,10 @@ The register files have a typical Liberty view only. Sign-off applies it at ever
      - setup at SS (ps)
      - hold at FF (ps)
    * - into the register files (address, write data, enables)
-     - 642.3
-     - 4.5
+     - 611.9
+     - 6.2
    * - out of the register files (read data to the capture registers)
-     - 755.7
-     - 157.6
+     - 755.9
+     - 152.7
 
 No port path starts or ends at a register file, so the Liberty model's arcs do not rest on the register files' view. The power of the register files is what their Liberty and the 1.5 mW counted for each of them give, which is 49.94 of the 76.51 mW. The power and the static drop of section Power are therefore estimates, and so is the die's share of the drop derived from them.
