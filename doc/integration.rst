@@ -383,9 +383,9 @@ Power
 
 The supply pins are the M9 straps: 16 shapes of VDD and 16 of VSS, each 1.6 um wide and running the height of the core (y = 2.151 to 87.489 um). The VSS straps start at x = 5.36 um and the VDD straps at x = 8.56 um, each net at a pitch of 21.6 um (left edges). M9 is the top metal of the stack, so the die joins the straps from the Pad layer through V9, with Pad straps that cross all of them at short intervals (see below).
 
-The block's static drop is 2.33% on VDD (16.3 mV) and 2.03% on VSS (14.2 mV), both at ``u_occ1``, from the sign-off ``ir`` check of the fifth routed layout. The check ran at the typical corner (0.7 V) with the power of the workload run (76.51 mW, mode ``func``). The sign-off configuration names no power sources, so each net was fed over its 16 M9 pin shapes, each held at the ideal supply over its whole length. Both figures rest on the register files' power (section Estimates).
+The block's static drop is 2.33% on VDD (16.3 mV) and 2.03% on VSS (14.2 mV), both at ``u_occ1``, from the sign-off ``ir`` check of the fifth routed layout. The check ran at the typical corner (0.7 V) with the power of the workload run (76.14 mW, mode ``func``, from the sign-off ``power`` check of the same layout). The sign-off configuration names no power sources, so each net was fed over its 16 M9 pin shapes, each held at the ideal supply over its whole length. Both figures rest on the register files' power (section Estimates).
 
-The specification's limit is 3% per rail, and the drops of the die and the block add. The die may therefore use 0.67% on VDD (4.7 mV) and 0.97% on VSS (6.8 mV), from its supply sources to every point of the block's M9 pins, with the block drawing its own 76.51 mW. Because the block's analysis held each strap at the supply along its whole length, the die must feed every strap along its length, not only at its ends. A strap carries about 6.8 mA (one sixteenth of 109 mA) over 85.3 um at 21.4 ohm. Fed at both ends with the current drawn evenly along it, its middle would drop 18 mV (2.6%), far beyond the die's share. Crossed by die straps every 10.8 um, the drop along the strap between them is about 0.3 mV (0.04%) under the same assumption.
+The specification's limit is 3% per rail, and the drops of the die and the block add. The die may therefore use 0.67% on VDD (4.7 mV) and 0.97% on VSS (6.8 mV), from its supply sources to every point of the block's M9 pins, with the block drawing its own 76.14 mW. Because the block's analysis held each strap at the supply along its whole length, the die must feed every strap along its length, not only at its ends. A strap carries about 6.8 mA (one sixteenth of 109 mA) over 85.3 um at 21.4 ohm. Fed at both ends with the current drawn evenly along it, its middle would drop 18 mV (2.6%), far beyond the die's share. Crossed by die straps every 10.8 um, the drop along the strap between them is about 0.3 mV (0.04%) under the same assumption.
 
 Resets and restart
 ------------------
@@ -522,4 +522,4 @@ The register files have a typical Liberty view only. Sign-off applies it at ever
      - 755.9
      - 152.7
 
-No port path starts or ends at a register file, so the Liberty model's arcs do not rest on the register files' view. The power of the register files is what their Liberty and the 1.5 mW counted for each of them give, which is 49.94 of the 76.51 mW. The power and the static drop of section Power are therefore estimates, and so is the die's share of the drop derived from them.
+No port path starts or ends at a register file, so the Liberty model's arcs do not rest on the register files' view. The power of the register files is what their Liberty and the 1.5 mW counted for each of them give, which is 49.94 of the 76.14 mW. The power and the static drop of section Power are therefore estimates, and so is the die's share of the drop derived from them.
