@@ -3,7 +3,7 @@ Zincite-ECB integration notes
 
 Zincite-ECB is placed on each scheduler die as a hard block, ``ecb``, eight times, one block for every 64 of the package's ports. Its long north edge faces the buffer manager, its long south edge faces the die-to-die adapter, and the register ring runs in at the west edge and out at the east edge, so neighbouring blocks can be chained side by side. ``make handoff`` builds the views into ``build/handoff/``: the GDS, the LEF abstract, a Liberty timing model for each corner, the gate-level netlist, the extracted parasitics (SPEF) for each corner, the sign-off constraints and the pin order.
 
-The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The measured figures below come from the final database, from its sign-off on the extracted parasitics, or from the project's clock report on those parasitics. Clock, slack and drop figures are from the fifth routed layout, the final one. Port slacks and chain lengths are from the fourth routed layout, which has the same floorplan, pin script and scan stitch, and each table says so. Its pin positions equal the fifth routed layout's at every one of the 810 pins.
+The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The measured figures below come from the final database and its netlist, from its sign-off on the extracted parasitics, from OpenSTA sessions that repeat that sign-off's timing, or from the project's clock report on those parasitics. Every figure of the block is from the fifth routed layout, the final one. The one figure of the hand-off run, the error of the installed model writer (section Timing model), is from the fourth routed layout, because the hand-off views have not yet been built from the fifth.
 
 Outline
 -------
@@ -324,7 +324,7 @@ Timing model and flat timing
 
 The Liberty model is written one corner a session, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold at the die. It is written from an SDC without ``set_driving_cell`` on the clock ports, because the writer counts the clock port's driving cell into every arc (about 25 ps on ASAP7), which makes hold read better at the die than in flat timing.
 
-The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs are the block's own timing at that corner. The model writer of the installed OpenROAD leaves out the 5% derates and gives no arc to ports on the divided clocks, so its arcs were 16 to 32 ps off the block's own timing. The hand-off script therefore keeps the writer's ports, capacitances and clock arcs and sets every setup, hold and clock-to-output value from the block's timing with the derates. The hand-off check then holds each value to the block's timing within 0.01 ps. That check confirms what was written and is no independent measure of the model's accuracy. The checks are scalar, so they do not follow the input slew.
+The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs are the block's own timing at that corner. The model writer of the installed OpenROAD leaves out the 5% derates and gives no arc to ports on the divided clocks, so on the fourth routed layout its arcs were 16 to 32 ps off the block's own timing. The hand-off script therefore keeps the writer's ports, capacitances and clock arcs and sets every setup, hold and clock-to-output value from the block's timing with the derates. The hand-off check then holds each value to the block's timing within 0.01 ps. That check confirms what was written and is no independent measure of the model's accuracy. The checks are scalar, so they do not follow the input slew.
 
 Arcs of ports on clk_half, clk_qtr and ``sh_clk`` are related to ``clk_core``, measured at the ``clk_core`` edge where the divided clock switches. The die must time them on the divided clock's edge pair: two ``clk_core`` periods for the south ports and four for ``nq_occ_``. The model gives the latest clock-to-output only, so the die's hold analysis against the block's outputs must use the netlist and SPEF. Sign-off of the die is flat, on the block's netlist and SPEF.
 
