@@ -121,7 +121,7 @@ The flow's pin script gives each group a region of its edge. Within it the place
      - whole edge
      - 81.804 to 86.796
 
-The scan ports of each chain go to the side edge nearer to its first and last flop, so their edge and position follow the layout (section Test). North and south positions are measured from the west edge, west and east positions from the south edge. The centres were read from the block terminals of the fifth routed layout's final database, and every one of the 808 signal pins is where it was in the fourth routed layout.
+The scan ports of each chain go to the side edge nearer to its first and last flop, so their edge and position follow the layout (section Test). North and south positions are measured from the west edge, west and east positions from the south edge. The centres were read from the block terminals of the fifth routed layout's final database. Every range and single pin centre in the table is the same as in the fourth routed layout.
 
 Ports
 -----
