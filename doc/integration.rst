@@ -3,7 +3,7 @@ Zincite-ECB integration notes
 
 Zincite-ECB is placed on each scheduler die as a hard block, ``ecb``, eight times, one block for every 64 of the package's ports. Its long north edge faces the buffer manager, its long south edge faces the die-to-die adapter, and the register ring runs in at the west edge and out at the east edge, so neighbouring blocks can be chained side by side. ``make handoff`` builds the views into ``build/handoff/``: the GDS, the LEF abstract, a Liberty timing model for each corner, the gate-level netlist, the extracted parasitics (SPEF) for each corner, the sign-off constraints and the pin order.
 
-The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The measured figures below come from the final database, from its sign-off on the extracted parasitics, or from the project's clock report on those parasitics. Clock, slack and drop figures are from the fifth routed layout, the final one. Port slacks and chain lengths are from the fourth routed layout, which has the same floorplan, pin script and scan stitch, and each table says so. Its pin positions equal the fifth routed layout's at every one of the 810 pins.
+The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The measured figures below come from the final database and its netlist, from its sign-off on the extracted parasitics, from OpenSTA sessions that repeat that sign-off's timing, or from the project's clock report on those parasitics. Every figure of the block is from the fifth routed layout, the final one. The one figure of the hand-off run, the error of the installed model writer (section Timing model), is from the fourth routed layout, because the hand-off views have not yet been built from the fifth.
 
 Outline
 -------
@@ -75,7 +75,7 @@ The flow's pin script gives each group a region of its edge. Within it the place
    * - group
      - edge
      - region (um)
-     - fourth routed layout, pin centres (um)
+     - fifth routed layout, pin centres (um)
    * - ``nq_occ_``
      - north
      - 17.324 to 155.916
@@ -121,7 +121,7 @@ The flow's pin script gives each group a region of its edge. Within it the place
      - whole edge
      - 81.804 to 86.796
 
-The scan ports of each chain go to the side edge nearer to its first and last flop, so their edge and position follow the layout (section Test). North and south positions are measured from the west edge, west and east positions from the south edge.
+The scan ports of each chain go to the side edge nearer to its first and last flop, so their edge and position follow the layout (section Test). North and south positions are measured from the west edge, west and east positions from the south edge. The centres were read from the block terminals of the fifth routed layout's final database. Every range and single pin centre in the table is the same as in the fourth routed layout.
 
 Ports
 -----
@@ -236,7 +236,7 @@ These are 808 signal pins. The full table, with the direction, edge, layer, posi
 
 Every budget is an input or output delay of the sign-off constraints in the functional mode. It counts from the mean arrival of the port's clock at the block's own port registers, except on the south edge, where it counts from the ``sh_clk`` edge at the ``sh_clk`` pin. The minimum delay is 0 on every port. The block's share of a clk_core path is therefore 1.111 - 0.450 - 0.033 = 0.628 ns, where 0.033 ns is the setup uncertainty, and the outside has the 450 ps. In its own analysis every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output has a load of 5 fF. In the shift mode every port is timed at 50% of the 10 ns period.
 
-Worst slack of the port paths in the block's own sign-off (fourth routed layout, functional mode), inputs and outputs together:
+The worst slack of the port paths in the fifth routed layout, in the functional mode with inputs and outputs together, is given below. Each corner was timed in its own OpenSTA session on the sign-off's final netlist, extracted parasitics and constraints, and the worst slack of the whole block in each session equals the sign-off's (setup +7.3 ps at SS, hold +1.2 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -245,32 +245,32 @@ Worst slack of the port paths in the block's own sign-off (fourth routed layout,
      - setup at SS (ps)
      - hold at FF (ps)
    * - ``nc_gnt_``
-     - 184.3
-     - 56.0
+     - 171.0
+     - 42.8
    * - ``nc_pause_``
-     - 329.7
-     - 33.7
+     - 336.9
+     - 36.2
    * - ``nc_qtr_phase``
-     - 444.4
-     - 75.7
+     - 456.2
+     - 67.5
    * - ``nq_occ_``
-     - 1,992.0
-     - 16.3
+     - 1,992.6
+     - 13.7
    * - ``sh_tx_``
-     - 551.5
-     - 12.7
+     - 569.0
+     - 12.8
    * - ``sh_rx_``
-     - 665.6
-     - 13.8
+     - 690.7
+     - 15.6
    * - ``rw_``
-     - 4,275.5
-     - 29.5
+     - 4,275.4
+     - 23.7
    * - ``re_``
-     - 4,143.3
-     - 123.4
+     - 4,200.1
+     - 105.7
    * - ``scan_in``, ``scan_out``
-     - 211.4
-     - 12.6
+     - 222.5
+     - 5.9
 
 Clocks
 ------
@@ -324,7 +324,7 @@ Timing model and flat timing
 
 The Liberty model is written one corner a session, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold at the die. It is written from an SDC without ``set_driving_cell`` on the clock ports, because the writer counts the clock port's driving cell into every arc (about 25 ps on ASAP7), which makes hold read better at the die than in flat timing.
 
-The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs are the block's own timing at that corner. The model writer of the installed OpenROAD leaves out the 5% derates and gives no arc to ports on the divided clocks, so its arcs were 16 to 32 ps off the block's own timing. The hand-off script therefore keeps the writer's ports, capacitances and clock arcs and sets every setup, hold and clock-to-output value from the block's timing with the derates. The hand-off check then holds each value to the block's timing within 0.01 ps. That check confirms what was written and is no independent measure of the model's accuracy. The checks are scalar, so they do not follow the input slew.
+The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs are the block's own timing at that corner. The model writer of the installed OpenROAD leaves out the 5% derates and gives no arc to ports on the divided clocks, so on the fourth routed layout its arcs were 16 to 32 ps off the block's own timing. The hand-off script therefore keeps the writer's ports, capacitances and clock arcs and sets every setup, hold and clock-to-output value from the block's timing with the derates. The hand-off check then holds each value to the block's timing within 0.01 ps. That check confirms what was written and is no independent measure of the model's accuracy. The checks are scalar, so they do not follow the input slew.
 
 Arcs of ports on clk_half, clk_qtr and ``sh_clk`` are related to ``clk_core``, measured at the ``clk_core`` edge where the divided clock switches. The die must time them on the divided clock's edge pair: two ``clk_core`` periods for the south ports and four for ``nq_occ_``. The model gives the latest clock-to-output only, so the die's hold analysis against the block's outputs must use the netlist and SPEF. Sign-off of the die is flat, on the block's netlist and SPEF.
 
@@ -383,9 +383,9 @@ Power
 
 The supply pins are the M9 straps: 16 shapes of VDD and 16 of VSS, each 1.6 um wide and running the height of the core (y = 2.151 to 87.489 um). The VSS straps start at x = 5.36 um and the VDD straps at x = 8.56 um, each net at a pitch of 21.6 um (left edges). M9 is the top metal of the stack, so the die joins the straps from the Pad layer through V9, with Pad straps that cross all of them at short intervals (see below).
 
-The block's static drop is 2.33% on VDD (16.3 mV) and 2.03% on VSS (14.2 mV), both at ``u_occ1``, from the sign-off ``ir`` check of the fifth routed layout. The check ran at the typical corner (0.7 V) with the power of the workload run (76.51 mW, mode ``func``). The sign-off configuration names no power sources, so each net was fed over its 16 M9 pin shapes, each held at the ideal supply over its whole length. Both figures rest on the register files' power (section Estimates).
+The block's static drop is 2.33% on VDD (16.3 mV) and 2.03% on VSS (14.2 mV), both at ``u_occ1``, from the sign-off ``ir`` check of the fifth routed layout. The check ran at the typical corner (0.7 V) with the power of the workload run (76.14 mW, mode ``func``, from the sign-off ``power`` check of the same layout). The sign-off configuration names no power sources, so each net was fed over its 16 M9 pin shapes, each held at the ideal supply over its whole length. Both figures rest on the register files' power (section Estimates).
 
-The specification's limit is 3% per rail, and the drops of the die and the block add. The die may therefore use 0.67% on VDD (4.7 mV) and 0.97% on VSS (6.8 mV), from its supply sources to every point of the block's M9 pins, with the block drawing its own 76.51 mW. Because the block's analysis held each strap at the supply along its whole length, the die must feed every strap along its length, not only at its ends. A strap carries about 6.8 mA (one sixteenth of 109 mA) over 85.3 um at 21.4 ohm. Fed at both ends with the current drawn evenly along it, its middle would drop 18 mV (2.6%), far beyond the die's share. Crossed by die straps every 10.8 um, the drop along the strap between them is about 0.3 mV (0.04%) under the same assumption.
+The specification's limit is 3% per rail, and the drops of the die and the block add. The die may therefore use 0.67% on VDD (4.7 mV) and 0.97% on VSS (6.8 mV), from its supply sources to every point of the block's M9 pins, with the block drawing its own 76.14 mW. Because the block's analysis held each strap at the supply along its whole length, the die must feed every strap along its length, not only at its ends. A strap carries about 6.8 mA (one sixteenth of 109 mA) over 85.3 um at 21.4 ohm. Fed at both ends with the current drawn evenly along it, its middle would drop 18 mV (2.6%), far beyond the die's share. Crossed by die straps every 10.8 um, the drop along the strap between them is about 0.3 mV (0.04%) under the same assumption.
 
 Resets and restart
 ------------------
@@ -500,14 +500,14 @@ The die holds ``scan_mode`` and ``scan_en`` at 0 in functional operation, and th
      - west, 80.748
      - west, 84.876
 
-The chains were traced in the fourth routed layout's final netlist, and all 15,788 scan flops are on them. The kit's scan flop has only an inverted output, so every hop inverts, and a chain with an odd number of flops returns its input inverted. The two divider registers stand in the middle of the clk_core run of chain 7. Chain 8 holds the clk_ring registers alone, so no chain crosses the asynchronous boundary and none needs a lockup latch. The scan shift simulation of that layout passed through all nine chains.
+The chains were traced in the final netlist of the fifth routed layout, and all 15,788 scan flops are on them. Each flop's clock is the one that reaches it under the functional mode's constraints, and the scan ports' positions are those of the final database's terminals. The kit's scan flop has only an inverted output, so every hop inverts, and a chain with an odd number of flops returns its input inverted. The two divider registers stand in the middle of the clk_core run of chain 7. Chain 8 holds the clk_ring registers alone, so no chain crosses the asynchronous boundary and none needs a lockup latch. The scan shift simulation of that layout passed through all nine chains.
 
 The scan enable tree is built again after global placement from the placed positions, 16 loads to a first-level buffer, and no scan enable pin misses the slew limit in the fifth routed layout (worst slew of any pin 306.9 ps at SS, 320 ps allowed).
 
 Estimates
 ---------
 
-The register files have a typical Liberty view only. Sign-off applies it at every corner with a derate of 0.90 early and 1.10 late (specification, section Timing budgets), so every timing figure at a register file pin is an estimate. The worst slacks of these paths in the fourth routed layout are:
+The register files have a typical Liberty view only. Sign-off applies it at every corner with a derate of 0.90 early and 1.10 late (specification, section Timing budgets), so every timing figure at a register file pin is an estimate. The worst slacks of these paths in the fifth routed layout, in the functional mode and timed as the port paths are (section Ports), are:
 
 .. list-table::
    :header-rows: 1
@@ -516,10 +516,10 @@ The register files have a typical Liberty view only. Sign-off applies it at ever
      - setup at SS (ps)
      - hold at FF (ps)
    * - into the register files (address, write data, enables)
-     - 642.3
-     - 4.5
+     - 611.9
+     - 6.2
    * - out of the register files (read data to the capture registers)
-     - 755.7
-     - 157.6
+     - 755.9
+     - 152.7
 
-No port path starts or ends at a register file, so the Liberty model's arcs do not rest on the register files' view. The power of the register files is what their Liberty and the 1.5 mW counted for each of them give, which is 49.94 of the 76.51 mW. The power and the static drop of section Power are therefore estimates, and so is the die's share of the drop derived from them.
+No port path starts or ends at a register file, so the Liberty model's arcs do not rest on the register files' view. The power of the register files is what their Liberty and the 1.5 mW counted for each of them give, which is 49.94 of the 76.14 mW. The power and the static drop of section Power are therefore estimates, and so is the die's share of the drop derived from them.
