@@ -63,7 +63,7 @@ First review
      - high
      - The flow's constraints leave ``scan_en`` and ``scan_mode`` free; hold is repaired in both modes.
      - hold in ``shift`` at the fast corner after the clock tree (``make slack-table``), later sign-off; scan shift simulation (``make scan-sim``)
-     - scan shift simulation passed (nine chains, placed and global-route databases); hold in ``shift`` met at placement parasitics after the fourth clock tree (+3.8 ps, fast corner); the first whole sign-off run (run first routed layout) fails hold in ``shift`` by 181.6 ps at FF, on scan hops into the gated groups whose clocks arrive late on routed wire: open
+     - passed in release 1.0: hold in ``shift`` +1.2 ps at FF, +6.2 ps at SS in sign-off, and the scan shift simulation passes through all nine chains of the final netlist. The first whole sign-off (run first routed layout) had missed hold in ``shift`` by 181.6 ps at FF, on scan hops into the gated groups, which the scan order, the cloned clock gates and the hold repair after the tree and the global route then closed
    * - R9
      - A centred macro row leaves the south band over 80% full before scan and tree growth.
      - medium
@@ -75,7 +75,7 @@ First review
      - medium
      - clk_half is forwarded as ``sh_clk`` and the south ports are timed from its pin.
      - sign-off ``sdc`` and slack on ``sh_`` ports in ``func``
-     - early check passed; ``sh_clk`` at its port within 350.5 ps of the clk_core pin, level with the clk_half registers (second clock tree); the first whole sign-off run (run first routed layout) passes ``sdc`` and ``constrained``; its output setup items pass, and output hold misses on one of 284 output endpoints, ``scan_out[7]``, so the ``sh_`` outputs meet both on that layout
+     - passed in release 1.0: sign-off ``sdc``, ``constrained`` and ``slack`` pass, and the ``sh_`` ports' worst slack is +569.0 ps setup at SS on ``sh_tx_`` and +12.8 ps hold at FF (integration notes, section Ports)
    * - R11
      - Four classes each pass a one-credit check against one bucket and debit four credits.
      - low

@@ -3,7 +3,7 @@ Zincite-ECB integration notes
 
 Zincite-ECB is placed on each scheduler die as a hard block, ``ecb``, eight times, one block for every 64 of the package's ports. Its long north edge faces the buffer manager, its long south edge faces the die-to-die adapter, and the register ring runs in at the west edge and out at the east edge, so neighbouring blocks can be chained side by side. ``make handoff`` builds the views into ``build/handoff/``: the GDS, the LEF abstract, a Liberty timing model for each corner, the gate-level netlist, the extracted parasitics (SPEF) for each corner, the sign-off constraints and the pin order.
 
-The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The measured figures below come from the final database and its netlist, from its sign-off on the extracted parasitics, from OpenSTA sessions that repeat that sign-off's timing, or from the project's clock report on those parasitics. Every figure of the block is from the fifth routed layout, the final one. The one figure of the hand-off run, the error of the installed model writer (section Timing model), is from the fourth routed layout, because the hand-off views have not yet been built from the fifth.
+The outline and the pin regions are fixed numbers in the flow's configuration and pin script. The measured figures below come from the final database and its netlist, from its sign-off on the extracted parasitics, from OpenSTA sessions that repeat that sign-off's timing, or from the project's clock report on those parasitics. Every figure of the block is from the fifth routed layout, the final one, whose final database the build of release 1.0 repeated exactly (equal checksums of its DEF and netlist). The views and the figures of the hand-off run (section Timing model) are from ``make handoff`` of release 1.0.
 
 Outline
 -------
@@ -232,7 +232,7 @@ Ports
      - clk_ring
      - 50% of the period
 
-These are 808 signal pins. The full table, with the direction, edge, layer, position, clock and budget of every pin, is ``build/handoff/pin_order.csv``, which ``make handoff`` generates. The fields of each bus are in the interface specification. Some bits are fixed by it: ``nc_gnt_data[30:23]``, ``sh_tx_flit[1]`` and ``sh_tx_flit[255:244]`` are always 0, and the block never reads ``nq_occ_data[7]``, ``nq_occ_data[127:96]`` or the ``sh_rx_flit`` bits that no field uses.
+These are 808 signal pins. The full table, with the direction, edge, layer, position, clock and budget of every pin, is ``build/handoff/ecb_pins.csv``, which ``make handoff`` generates. The fields of each bus are in the interface specification. Some bits are fixed by it: ``nc_gnt_data[30:23]``, ``sh_tx_flit[1]`` and ``sh_tx_flit[255:244]`` are always 0, and the block never reads ``nq_occ_data[7]``, ``nq_occ_data[127:96]`` or the ``sh_rx_flit`` bits that no field uses.
 
 Every budget is an input or output delay of the sign-off constraints in the functional mode. It counts from the mean arrival of the port's clock at the block's own port registers, except on the south edge, where it counts from the ``sh_clk`` edge at the ``sh_clk`` pin. The minimum delay is 0 on every port. The block's share of a clk_core path is therefore 1.111 - 0.450 - 0.033 = 0.628 ns, where 0.033 ns is the setup uncertainty, and the outside has the 450 ps. In its own analysis every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output has a load of 5 fF. In the shift mode every port is timed at 50% of the 10 ns period.
 
@@ -324,7 +324,7 @@ Timing model and flat timing
 
 The Liberty model is written one corner a session, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold at the die. It is written from an SDC without ``set_driving_cell`` on the clock ports, because the writer counts the clock port's driving cell into every arc (about 25 ps on ASAP7), which makes hold read better at the die than in flat timing.
 
-The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs are the block's own timing at that corner. The model writer of the installed OpenROAD leaves out the 5% derates and gives no arc to ports on the divided clocks, so on the fourth routed layout its arcs were 16 to 32 ps off the block's own timing. The hand-off script therefore keeps the writer's ports, capacitances and clock arcs and sets every setup, hold and clock-to-output value from the block's timing with the derates. The hand-off check then holds each value to the block's timing within 0.01 ps. That check confirms what was written and is no independent measure of the model's accuracy. The checks are scalar, so they do not follow the input slew.
+The model serves for the die's floorplan, clock tree and repair, and its setup, hold and clock-to-output arcs are the block's own timing at that corner. The model writer of the installed OpenROAD leaves out the 5% derates and gives no arc to ports on the divided clocks, so in the hand-off run of release 1.0 its arcs were up to 31.7 ps off the block's own timing (setup at SS; 13.4 to 31.7 ps over the three kinds of arc and the three corners). The hand-off script therefore keeps the writer's ports, capacitances and clock arcs and sets every setup, hold and clock-to-output value from the block's timing with the derates. The hand-off check then holds each value to the block's timing within 0.01 ps. That check confirms what was written and is no independent measure of the model's accuracy. The checks are scalar, so they do not follow the input slew.
 
 Arcs of ports on clk_half, clk_qtr and ``sh_clk`` are related to ``clk_core``, measured at the ``clk_core`` edge where the divided clock switches. The die must time them on the divided clock's edge pair: two ``clk_core`` periods for the south ports and four for ``nq_occ_``. The model gives the latest clock-to-output only, so the die's hold analysis against the block's outputs must use the netlist and SPEF. Sign-off of the die is flat, on the block's netlist and SPEF.
 

@@ -529,7 +529,7 @@ These checks are made in every run:
 * every ring reply is compared with the registers as written, and ``STATUS`` with the window entries that the grants and reports allow
 * the largest interval between two visits of one word is printed as ``FIGURE sweep_cycles``.
 
-States below are those of run fourth routed layout, which was built from commit ``d0123fe``, whose RTL is unchanged since. They come from its whole sign-off (bench, gatesim, coverage, mutants, equiv, rtl and crossings pass), from ``make scan-sim`` on its final database and from ``make xprop-sim``. The testbench has gained checks since, and the rows that rest on them give the bench on commit ``abbc097`` (sign-off ``bench``, ``coverage`` and ``mutants`` on the RTL). The changed testbench has not been run on the netlists. The protocol models are from ``make model`` on commit ``824bfe7`` (four threads, the state counts of section Results). "Partial" means that the run covers the requirement except for what its row names.
+States below are those of run release 1.0, built from an empty folder at commit ``f902209``, whose RTL and testbench are those of commit ``d0123fe`` (run fourth routed layout). They come from its whole sign-off (bench, gatesim, coverage, mutants, equiv, rtl and crossings pass), from ``make scan-sim`` on its final database and from ``make xprop-sim``. The testbench has gained checks since, and the rows that rest on them give the bench on commit ``abbc097`` (sign-off ``bench``, ``coverage`` and ``mutants`` on the RTL). The whole sign-off of commit ``c976a04``, which holds that testbench, on the build of release 1.0 passed as well, ``gatesim`` included (24 of 24 on both netlists). The protocol models are from ``make model`` on commit ``824bfe7`` (four threads, the state counts of section Results). "Partial" means that the run covers the requirement except for what its row names.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +577,7 @@ States below are those of run fourth routed layout, which was built from commit 
      - passed (bench on commit ``abbc097``: 896.9 of 915.7 bytes a cycle, 97.9%, floor 868.7)
    * - activity for power
      - sign-off ``power`` on ``test=workload``
-     - 76.51 mW at TT. The activity covers the whole run (15,212 ns, reset, initialization and warm-up included), because the power table of ``signoff/ecb.toml`` names no window. The window that the run prints (``FIGURE workload_from_ns``, ``workload_to_ns``) is not applied. The figure is that of the workload before the queues of port 63 took arrivals, and power has not been run since.
+     - 76.17 mW at TT (whole sign-off of commit ``c976a04`` on the release 1.0 build; 76.14 mW with the workload of release 1.0, before the queues of port 63 took arrivals). The activity covers the whole run (15,323 ns, reset, initialization and warm-up included), because the power table of ``signoff/ecb.toml`` names no window. The window that the run prints (``FIGURE workload_from_ns``, ``workload_to_ns``) is not applied.
      - passed (window not applied)
    * - every word each 128 cycles
      - every run, sign-off ``goals``
@@ -719,7 +719,7 @@ Each finding of the design review is covered as follows. The review names two ru
      - passed
    * - R8
      - sign-off ``slack``, ``make scan-sim``
-     - Hold in ``shift`` at FF (+2.0 ps on the fourth routed layout), and the chains shift.
+     - Hold in ``shift`` at FF (+1.2 ps in release 1.0), and the chains shift.
      - passed
    * - R9
      - floorplan check in ``make ci``, sign-off ``placement`` and ``routing``
@@ -781,4 +781,4 @@ Each finding of the design review is covered as follows. The review names two ru
 What is not run
 ~~~~~~~~~~~~~~~
 
-Power takes its activity from the whole workload run rather than its measured window, and from the workload as it was before the queues of port 63 took arrivals. The window fractions of section Window size are held as ceilings only. No run states a floor for them, because the specification does not size what else makes a remote die ineligible in ``test=window`` (write slots taken by its reports, which come every 4 or 12 cycles, the cap of ``2 * HIST_DEPTH`` entries a die, and entries freed in the last three cycles), so the share that a run must reach cannot be derived from it. Its entries also live 92 to 93 cycles, longer than the 88 to 90 of section Window size, because the testbench's dies report every 4 and 12 cycles rather than in every flit. In review case C9 the timing of two macros at one edge cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part. In review case P6 the edge of the write is derived from the two-flop synchronizer and is not seen at a port. The testbench of commit ``abbc097`` has run on the RTL only, and gatesim has not run it. The bench on the RTL starts from a zero state, and random starts are left to the netlists. No gate-level run has delays, the four-state simulation runs on the RTL alone, and the scan simulation shifts without a capture cycle. No multicycle path is used, so none needs an assertion.
+Power takes its activity from the whole workload run rather than its measured window. The window fractions of section Window size are held as ceilings only. No run states a floor for them, because the specification does not size what else makes a remote die ineligible in ``test=window`` (write slots taken by its reports, which come every 4 or 12 cycles, the cap of ``2 * HIST_DEPTH`` entries a die, and entries freed in the last three cycles), so the share that a run must reach cannot be derived from it. Its entries also live 92 to 93 cycles, longer than the 88 to 90 of section Window size, because the testbench's dies report every 4 and 12 cycles rather than in every flit. In review case C9 the timing of two macros at one edge cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part. In review case P6 the edge of the write is derived from the two-flop synchronizer and is not seen at a port. The testbench of commit ``abbc097`` has run on both netlists in the whole sign-off of commit ``c976a04``, without delays. The bench on the RTL starts from a zero state, and random starts are left to the netlists. No gate-level run has delays, the four-state simulation runs on the RTL alone, and the scan simulation shifts without a capture cycle. No multicycle path is used, so none needs an assertion.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. Five databases have been through the whole sign-off: the fourth clock tree after one detailed-route iteration (run first routed layout), the fifth, sixth and seventh trees routed to the router's end (runs second, third and fourth routed layout), and the seventh tree with the scan enable tree built after global placement (run fifth routed layout); their slack figures are sign-off's, with extracted parasitics.
+Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty of the limits, placement parasitics, ideal clocks up to the third placement and propagated clocks from the clock tree on, read by ``make report-timing`` or ``make slack-table``; "logic" and "functional" slack hold ``scan_en`` and ``scan_mode`` at 0. Hold is at the fast corner. Overflow and DRC count are from the router's own reports. Five databases have been through the whole sign-off: the fourth clock tree after one detailed-route iteration (run first routed layout), the fifth, sixth and seventh trees routed to the router's end (runs second, third and fourth routed layout), and the seventh tree with the scan enable tree built after global placement (run fifth routed layout, which the build of release 1.0 repeated exactly); their slack figures are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +246,26 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - 0 (router, 56.5 minutes at eight threads); sign-off ``routing``, ``drc`` and ``lvs`` pass
      - 15,107 (sign-off)
      - 99,623 (final); 87,913 synthesized
+   * - release 1.0 (``release_1_0.rst``)
+     - ``f902209`` from an empty build, one ``make signoff``, then ``make handoff`` and ``signoff run --release``
+     - synthesis to GDS, sign-off, reports, both simulations and the hand-off views: SIGNOFF PASS, 4 of 4 steps, hand-off 10 of 10 checks
+     - +7.3 (sign-off, SS)
+     - 0 (sign-off)
+     - +1.2 (sign-off, FF); +6.6 (TT); +7.4 (SS)
+     - 0
+     - 0 (router, 55.9 minutes at eight threads, peak 33.9 GB); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 15,107 (sign-off)
+     - 99,623 (final); 87,913 synthesized; the final database equals the fifth routed layout's
+   * - sign-off of ``c976a04`` on the release 1.0 build (``release_1_0.rst``)
+     - ``c976a04``, whose stage inputs equal ``f902209``'s; testbench with the workload floor and the new reset cases
+     - ``signoff run --record`` in full: SIGNOFF PASS, 28 passed; power 76.17 mW
+     - +7.3 (sign-off, SS)
+     - 0 (sign-off)
+     - +1.2 (sign-off, FF)
+     - 0
+     - as release 1.0
+     - 15,107 (sign-off)
+     - as release 1.0
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 
@@ -422,7 +442,7 @@ Worst slack per pair of clocks on the fourth routed layout (``make reports SPEF_
      - 34.0 / 34.0
      - 11.4 / 11.4
 
-Worst slack per pair of clocks on the fifth routed layout, the final layout (``make reports SPEF_DIR=build/signoff/full/parasitics`` within ``make signoff``, sign-off's extracted parasitics), ps. Each cell gives ``func`` / ``shift``, setup and hold at the slow (SS) and the fast (FF) corner:
+Worst slack per pair of clocks on the fifth routed layout, the final layout (``make reports SPEF_DIR=build/signoff/full/parasitics`` within ``make signoff``, sign-off's extracted parasitics), ps. Release 1.0 has the same final database. Each cell gives ``func`` / ``shift``, setup and hold at the slow (SS) and the fast (FF) corner:
 
 .. list-table::
    :header-rows: 1
