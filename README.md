@@ -51,7 +51,7 @@ Open (none of these fails a check):
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants,coverage`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 18 minutes on eight threads (clean clone of `d9c60b3`: 3 passed, 0 failed).
+The test command is `make ci` (`.ci/run` calls it). It runs `signoff run signoff/ecb.toml --only lock,design,bench,mutants,coverage`, synthesis through global placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database, and closes with a passed and failed count. It took 23 minutes on eight threads (clean clone of `db2971e`, `.ci/run` with an empty HOME: 3 passed, 0 failed).
 
 | command | what it does |
 |---|---|
