@@ -369,7 +369,7 @@ Power
      - 0.288 um
      - 5.4 um
    * - M7
-     - straps in the via stack between M6 and M8
+     - straps
      - 0.544 um
      - 21.6 um
    * - M8

@@ -467,7 +467,7 @@ North edge: ``nq_occ_`` in the west half, ``clk_core``, ``rst_core_n`` and ``nc_
 Power
 ~~~~~
 
-M1 and M2 follow-pin rails, M5 and M6 straps, M7 straps only where the via stack needs them, M8 and M9 straps, with the block's supply pins on M9. No signal is routed on M8 or M9. The macros' M4 supply pins join M5 straps over them. Static drop is held to 3% of the supply on VDD and on VSS, and each macro is counted at 1.5 mW.
+M1 and M2 follow-pin rails, and VDD and VSS straps on M5, M6, M7, M8 and M9 over the whole core, with the block's supply pins on M9. No signal is routed on M8 or M9. The macros' M4 supply pins join M5 straps over them. Static drop is held to 3% of the supply on VDD and on VSS, and each macro is counted at 1.5 mW.
 
 Clock tree
 ~~~~~~~~~~

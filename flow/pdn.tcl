@@ -3,8 +3,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: follow-pin rails, M5 and M6 straps, M8 and M9 straps with the block pins on M9;
-# M7 appears only in the via stacks between M6 and M8
+# core grid: follow-pin rails on M1 and M2, and straps on M5, M6, M7, M8 and M9 over the
+# whole core, with the block pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
