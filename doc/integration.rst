@@ -405,7 +405,7 @@ Resets and restart
 
 Both resets are active low and asynchronous at the pin. Each enters a two-flop synchronizer in its own domain, and every other register has a synchronous reset, so the clock must run through the reset. The constraints bound each pin-to-synchronizer path by one period of its domain, without a hold check, so the die can drive the resets from any clock or from none. The resets can be given alone or together.
 
-A core reset clears the configuration registers, port enables included, and the initialization pass that follows clears the tables. The core domain is released about 12 clk_core cycles after ``rst_core_n`` rises, and no input port is ready and no grant is made until the sweep starts, 520 core cycles after the first cycle with ``nc_qtr_phase`` high (interface specification, section Reset and start). The buffer manager and the remote dies are not reset with the block. They restart their counts with it by exchange before the first grant:
+A core reset clears the configuration registers, port enables included, and the initialization pass that follows clears the tables. The core domain is released at the 12th clk_core edge after ``rst_core_n`` rises, and no input port is ready and no grant is made until the sweep starts, 520 core cycles after the first cycle with ``nc_qtr_phase`` high (interface specification, section Reset and start). At power-up the registers start at random, so ``nc_gnt_valid`` and ``sh_tx_valid`` can offer words that were never granted before the reset acts: with ``rst_core_n`` low from the start, the buffer manager and the adapter must not take a transfer at the first seven clk_core edges. The buffer manager and the remote dies are not reset with the block. They restart their counts with it by exchange before the first grant:
 
 * Buffer manager. The first transfer on ``nc_gnt`` after the reset is the restart marker (bit 31). On accepting it the buffer manager clears its applied counts and reports each of the 128 words once. ``nq_occ_ready`` rises at the first clk_qtr edge after the marker has been accepted. The exchange begins only at a core reset of the block, so a reset of the buffer manager alone needs a core reset of every block that it serves.
 * Remote dies. The south restart begins at the first write of ``DIE_MAP`` after the core reset. The block then sends each remote die a restart flit, which carries the restart number and the die restart count. Each die must answer it with an acknowledge that echoes both numbers, number its sequence seen from 0 again, report each word once, and send the credit returns of grants received before the restart flit ahead of its acknowledge, or never. Until its acknowledge arrives, a die's flits are discarded and it is granted nothing (interface specification, section South flits).
@@ -413,7 +413,7 @@ A core reset clears the configuration registers, port enables included, and the 
 
 A remote die that is reset alone asks for a restart with restart request flits. The block then restarts that die alone, and its restart flit can be transferred 150 clk_core edges after the request was accepted at the earliest. Grants that the die had not applied are lost, and their credit returns never come (interface specification, section Restart of one remote die).
 
-A ring reset clears the ring node's restart number and leaves the core side as it is. The host gives one only when ``STATUS`` bits 3:1 have been read as all set with no core reset since, or else follows the recovery of the interface specification, section Ring reset. While ``rst_ring_n`` is low, ``rw_ready`` and ``re_valid`` are low, so a block in ring reset stops the ring at that node.
+A ring reset clears the ring node's restart number and leaves the core side as it is. The host gives one only when ``STATUS`` bits 3:1 have been read as all set with no core reset since, or else follows the recovery of the interface specification, section Ring reset. After the second clk_ring edge after ``rst_ring_n`` falls and until it rises, ``rw_ready`` and ``re_valid`` are low, so a block in ring reset stops the ring at that node. A word transferred at the first two edges is lost with its packet, and at power-up those edges can offer a word from the random state. A packet being received or sent is cut off, so every node of one ring is reset together.
 
 Test
 ----

@@ -95,14 +95,16 @@ The buffer manager receives clk_core only, so it sees clk_qtr through ``nc_qtr_p
 Reset and start
 ---------------
 
-The core reset reaches the logic through a two-flop synchronizer, so it takes effect a few cycles after ``rst_core_n`` falls. From the 7th clk_core edge after ``rst_core_n`` falls until the core reset sequence has completed, ``nc_gnt_valid``, ``nc_pause_ready``, ``nc_qtr_phase``, ``nq_occ_ready``, ``sh_tx_valid`` and ``sh_rx_ready`` are low. A transfer in the first six cycles after ``rst_core_n`` falls may or may not happen, and one that happens is lost only if the logic behind it is reset before using it; the block never accepts a transfer while that logic is in reset. The sequence releases the core domain (edge ``R``) about 12 cycles after ``rst_core_n`` rises. ``nc_gnt_valid`` and ``sh_tx_valid`` fall at a core reset without a transfer, and the word they held is dropped. The neighbours may drop their own ``valid`` while the matching ``ready`` is low in reset. ``sh_clk`` may show one short cycle during the sequence. While ``rst_ring_n`` is low, ``rw_ready`` and ``re_valid`` are low.
+The core reset reaches the logic through a two-flop synchronizer, so it takes effect a few cycles after ``rst_core_n`` falls. After the 7th clk_core edge after ``rst_core_n`` falls and until the core reset sequence has completed, ``nc_gnt_valid``, ``nc_pause_ready``, ``nc_qtr_phase``, ``nq_occ_ready``, ``sh_tx_valid`` and ``sh_rx_ready`` are low, so no word is transferred from the 8th edge until then (the 9th if the synchronizer takes the fall an edge late). A transfer at the first seven edges may or may not happen, and one that happens is lost only if the logic behind it is reset before using it; the block never accepts a transfer while that logic is in reset. At power-up the registers start at random, so at these seven edges ``nc_gnt_valid`` and ``sh_tx_valid`` can offer words that were never granted. At power-up, with ``rst_core_n`` low from the start, the buffer manager and the adapter must not take a transfer at the first seven clk_core edges. The sequence releases the core domain at edge ``R``, the 12th clk_core edge after ``rst_core_n`` rises (the 13th if the synchronizer takes the rise an edge late). ``nc_gnt_valid`` and ``sh_tx_valid`` fall at a core reset without a transfer, and the word they held is dropped. The neighbours may drop their own ``valid`` while the matching ``ready`` is low in reset. ``sh_clk`` may show one short cycle during the sequence.
 
-Let ``P`` be the first clk_core cycle after a core reset in which ``nc_qtr_phase`` is high. clk_half rises at the start of cycles ``P - 2``, ``P``, ``P + 2`` and so on, and clk_qtr at ``P``, ``P + 4`` and so on. The sweep starts at ``S = P + 520``, with word 0 in cycle 0 at ``S``. Word ``w`` is in cycle 0 at ``S + 128*k + w`` of sweep ``k``.
+The ring reset also reaches the node through a two-flop synchronizer. After the second clk_ring edge after ``rst_ring_n`` falls and until it rises, ``rw_ready`` and ``re_valid`` are low, so no word is transferred from the third edge until then. A word transferred at the first two edges is lost with its packet, and at power-up those edges can offer a word from the random state. A packet being received or sent is cut off, so every node of one ring is reset together.
+
+Let ``P`` be the first clk_core cycle after a core reset in which ``nc_qtr_phase`` is high; it begins at edge ``R + 4``. clk_half rises at the start of cycles ``P - 2``, ``P``, ``P + 2`` and so on, and clk_qtr at ``P``, ``P + 4`` and so on. The sweep starts at ``S = P + 520``, with word 0 in cycle 0 at ``S``. Word ``w`` is in cycle 0 at ``S + 128*k + w`` of sweep ``k``.
 
 From ``S``:
 
-* the restart marker is presented on ``nc_gnt`` (in cycle ``S`` when ``nc_gnt_ready`` is high), before any grant;
-* ``nc_pause_ready`` and ``sh_rx_ready`` rise (``sh_rx_ready`` falls again only when its queues are full);
+* ``nc_gnt_valid`` rises with the restart marker in cycle ``S``, whatever ``nc_gnt_ready`` is, and the marker goes before any grant;
+* ``nc_pause_ready`` and ``sh_rx_ready`` rise (``sh_rx_ready`` then falls only when a queue may lack room for the flits in flight, specification section Flit layer);
 * at the first write of ``DIE_MAP`` from ``S`` on, a restart flit for each remote die is queued for ``sh_tx`` with the restart number of that write and a die restart count of 0, at one clk_core edge without a ``sh_clk`` edge; RX flits decided before that edge are discarded, and from it on they are decided against the die numbers and the restart number of that write;
 * ``nq_occ_ready`` rises at the first clk_qtr edge after the marker has been accepted, and then stays high.
 
@@ -251,7 +253,7 @@ A restart request from remote die ``d`` accepted on ``sh_rx`` at edge ``E`` is h
    * - ``E + 2``
      - ``STATUS`` bit ``d`` is cleared. Die ``d`` is ineligible for every word in cycle 5 after this edge, and its data flits are discarded from here until its new acknowledge.
    * - ``E + 3``
-     - The request is taken and the die restart count of die ``d`` is raised by one. From here until the restart flit is queued, the reports of die ``d`` that were accepted but not yet searched are dropped, and its acknowledges and further requests are ignored.
+     - The request is taken and the die restart count of die ``d`` is raised by one. From here until the restart flit is queued, the reports of die ``d`` that were accepted but not yet searched are dropped in arrival order without a search: each leaves the report queue at the edge after it reaches its head (``A + 4`` at the earliest for a report accepted at edge ``A``), whatever search is in progress, and no report is searched at that edge. Its acknowledges and further requests are ignored.
    * - ``E + 12``
      - The pending bit of die ``d`` is cleared in every window entry (an entry with no pending bit left is freed, and its credits are never applied), and the sequence numbers of die ``d`` restart from 1. Every grant word that passed eligibility in a cycle 5 closing at ``E + 2`` or earlier, and the overwrite of any search of a report of die ``d``, has been written by then.
    * - ``E + 13`` to ``E + 140``
@@ -291,7 +293,7 @@ The ring is a daisy chain. A packet is three 16-bit words: a header, the low dat
    * - 7:0
      - register address
 
-A request arriving with a hop count above 0 leaves on ``re_`` with the hop count less one. A request with hop count 0 is performed here and replaced by a response, which keeps the address and the write flag, has hop count 0 and carries the read data, or the written data for a write. A response leaves unchanged. The node takes one packet at a time: it accepts the next packet only after the previous one has left. A request to a core register while the core domain is in reset or initializing is answered with status 1 and has no effect.
+A request arriving with a hop count above 0 leaves on ``re_`` with the hop count less one. A request with hop count 0 is performed here and replaced by a response, which keeps the address and the write flag, has hop count 0 and carries the read data, or the written data for a write. A response leaves unchanged. The node takes one packet at a time: it accepts the next packet only after the previous one has left. A request with hop count 0 while the core domain is in reset or initializing is answered with status 1 and has no effect.
 
 The node keeps an 8-bit restart number in the ring domain. Only a ring reset clears it. Every ``DIE_MAP`` write request performed here, whatever its status, raises it by one and replaces bits 15:8 of the written data with the new value, so the response carries the number. A write that has no effect, or is answered with status 1, still uses a number. The number wraps at 256, so two core restarts 256 ``DIE_MAP`` writes apart are not told apart while an acknowledge of the older one is still on the link.
 
@@ -365,9 +367,9 @@ Registers
      - ``REPORT_HWM``
      - read
      - 0
-     - bits 2:0 highest report queue fill since reset
+     - bits 2:0 highest report queue fill since reset, counting the report held at its head for the search (0 to 4)
 
-Other addresses answer with status 2. Every register is in the core domain, so every access, ``ID`` included, is answered with status 1 while the core domain is in reset or initializing. The registers keep their values through a ring reset. A rate entry must be written before its port is enabled.
+Other addresses answer with status 2. A write to ``ID``, ``STATUS`` or ``REPORT_HWM`` is answered with status 0 and has no effect. Bits that no field uses read 0 and are ignored when written: ``WEIGHTS`` 31:16, ``DIE_MAP`` 7:6 and 31:16, ``RATE_DATA_HI`` 31:4, ``RATE_WRITE`` 31:6, and every bit of ``STATUS`` and ``REPORT_HWM`` outside their fields. A read answered with status 1 or 2 carries data 0. Every register is in the core domain, so every access, ``ID`` and unknown addresses included, is answered with status 1 while the core domain is in reset or initializing. The registers keep their values through a ring reset. A rate entry must be written before its port is enabled. It may be rewritten while the port is enabled: the port's rate passes use the old or the new entry until the write's response leaves the node, and the new entry after it.
 
 Where requests meet
 -------------------

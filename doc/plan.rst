@@ -94,7 +94,7 @@ Die eligibility
 A die is eligible for the word in cycle 5 when all of these hold. Ineligible dies are removed before the maximum is taken, so a class can still go to the next best die.
 
 * Die 0: the words held in the north output buffer (four entries behind the output register; a word enters it in its cycle 8 and leaves it when it moves into the output register), plus the die 0 words in cycles 6 and 7, are fewer than four. No credit is taken for words that may leave the buffer before this word arrives.
-* Remote die ``d``: its restart has been acknowledged (section Core reset and restart); its TX queue has room for this word after the words in cycles 6 and 7; the history window has a free entry after the word in cycle 6, where an entry freed in the last three cycles may still count as used; fewer than ``2 * HIST_DEPTH`` entries are pending for die ``d``, counting the word in cycle 6; and the ledger write slot of this word (the edge that closes its cycle 7) is not taken by a report overwrite of ``u_led`` ``d``, unless the report is for this same word.
+* Remote die ``d``: its restart has been acknowledged (section Core reset and restart); the entries written into its TX queue or its staging register by the edge that opens cycle 5, plus one for each of the words in cycles 6 and 7 that grant to die ``d``, are fewer than 8 (the word in cycle 7 is among those entries already, so it counts twice); the history window has a free entry after the word in cycle 6, where an entry freed in the last three cycles still counts as used; fewer than ``2 * HIST_DEPTH`` entries are pending for die ``d``, counting the word in cycle 6 and the entries retired for die ``d`` in the last three cycles; and the ledger write slot of this word (the edge that closes its cycle 7) is not taken by a report overwrite of ``u_led`` ``d``, unless the report is for this same word.
 
 Grant word
 ~~~~~~~~~~
@@ -109,11 +109,11 @@ Port pacer
 Each port has a 20-bit token bucket ``B`` in bytes, held in flops. Rate entry ``p`` holds an increment (bytes added every 64 core cycles) and a burst limit (bytes).
 
 * Rate pass: one port a core cycle, port ``p`` in the cycle with ``(cycle - S) mod 64 = p``. The bucket becomes ``max(B, min(burst, B + increment))``, so a rate pass never lowers it.
-* Credit return: a remote die's credit return of ``n`` credits adds ``256*n`` bytes at once, saturating at ``2^20 - 1``; the burst limit is applied at the port's next rate pass.
+* Credit return: a remote die's credit return of ``n`` credits adds ``256*n`` bytes, saturating at ``2^20 - 1``; the burst limit is applied at the port's next rate pass. A return is added at an edge of the block's choosing after its flit is accepted, in arrival order.
 * Debit: at the closing edge of cycle 6, the total count granted in the word times 256.
-* A disabled port has ``B = 0``.
+* A disabled port has ``B = 0``. A word whose port was still enabled in its cycle 4 is granted from the bucket as it stood then, and its debit leaves the cleared bucket at 0.
 
-When several of these meet on one port at one edge, all apply: ``B' = max(B - debit, min(burst, B - debit + increment))`` at a rate pass, plus any credit return. A bucket can stand above its burst limit after credit returns or after a lower burst is written, and it then only falls by debits. The debit never exceeds ``B``, because the allowance is checked in cycle 5 against ``B`` less the debit of cycle 6, and nothing but a debit lowers ``B``.
+When several of these meet on one port at one edge, all apply: ``B' = max(B - debit, min(burst, B - debit + increment))`` at a rate pass, plus any credit return. A bucket can stand above its burst limit after credit returns or after a lower burst is written, and it then only falls by debits or a disable. The debit never exceeds ``B`` while the port stays enabled, because the allowance is checked in cycle 5 against ``B`` less the debit of cycle 6, and nothing but a debit or a disable lowers ``B``.
 
 At 900 MHz an increment of ``i`` bytes gives ``i * 900e6 / 64`` bytes per second. A 100 Gb/s port needs an increment of 889. With counts of up to 8 per class, one class of one port can receive 2,048 bytes every 128 cycles, or 115 Gb/s (review case R12).
 
@@ -161,7 +161,7 @@ A report overwrite takes the write slot of some word ``v`` (the edge that closes
 
 In sweep ``k`` a report may take only the slots of words ``v`` with ``v[0] = k[0]``. Reports wait in their queue otherwise. A steady report stream therefore blocks each word in at most every second sweep, and never the same half of the words in every sweep (review case 2 of the second review).
 
-The search engine takes one report at a time. It takes the report from the queue in a cycle ``T`` in which the word in cycle 3 has the sweep's parity and is not ``w - 7``, snapshots the window at edge ``T``, reserves that word's slot at ``T + 1``, and the overwrite lands at ``X = T + 4``. The next report can be taken in cycle ``T + 4``. The engine therefore applies one report every four core cycles while the parity allows, and waits a cycle more at each sweep boundary where the parity changes and where the next slot is that of ``w - 7``. A faster report stream fills the report queue and lowers ``sh_rx_ready``, which slows the RX link.
+The search engine takes one report at a time. A report accepted on ``sh_rx`` at edge ``A`` is taken at ``T = A + 4`` at the earliest. It takes the report from the queue in a cycle ``T`` in which the word in cycle 3 has the sweep's parity and is not ``w - 7``, snapshots the window at edge ``T``, reserves that word's slot at ``T + 1``, and the overwrite lands at ``X = T + 4``. The next report can be taken in cycle ``T + 4``. The engine therefore applies one report every four core cycles while the parity allows, and waits a cycle more at each sweep boundary where the parity changes and where the next slot is that of ``w - 7``. A faster report stream fills the report queue and lowers ``sh_rx_ready``, which slows the RX link.
 
 Snapshot order
 ~~~~~~~~~~~~~~
@@ -322,7 +322,7 @@ The flit layer runs on clk_half. The formats are in the interface specification.
 
 TX: each remote die has a grant queue of 8 entries, written on clk_core and read on clk_half. A word's entries are written at the edge that closes cycle 6 when clk_half does not rise there (even words) and otherwise one edge later, from a staging register (odd words), so that the queue follows the off-phase rule of section Clocks. At each clk_half edge at which the output register is empty or its flit is taken, the packer chooses the next die after the one it served last, in the order 1, 2, 3, that has a queued entry, and loads a flit with up to seven of that die's entries in queue order. A restart flit is an entry without the valid bit in the same queue, holding the restart number and the die restart count, and leaves alone and in order.
 
-RX: each accepted flit is registered and unpacked. Its report, if any, goes to the report queue (4 reports) and its credit returns to the return queue (4 entries, each holding one flit's pair of returns), both read on clk_core. ``sh_rx_ready`` is high only when both queues have room for a whole flit. Acknowledges and restart requests are decided at the flit register and change the die's acknowledged bit at the next clk_half edge.
+RX: each accepted flit is registered and unpacked. Its report, if any, goes to the report queue (4 reports) and its credit returns to the return queue (4 entries, each holding one flit's pair of returns), both read on clk_core. ``sh_rx_ready`` is registered at each clk_half edge. From ``S`` on it is high for the next clk_half cycle only when, for the report queue and for the return queue each, the fill at the last clk_core edge without a clk_half edge (the report or return held at the queue's head for the core side counted as one entry), plus one if the flit in the RX register carries a report (for the return queue, returns), plus one for a flit accepted at this edge, is at most 3. With a report in every flit it falls with two reports queued, and with returns in every flit it can fall with one return entry waiting. Acknowledges and restart requests are decided at the flit register and change the die's acknowledged bit at the next clk_half edge.
 
 The RX decisions read the die numbers and the restart number from a copy of ``DIE_MAP`` (``link_map``, ``link_number``), not from the register itself. The copy and the flag that opens the link are written once after a core reset, at the edge at which the core restart flits are queued, which is an edge without a clk_half edge. The ring write path can write ``DIE_MAP`` at any clk_core edge, so the copy keeps the off-phase rule of section Clocks (review case P6).
 
@@ -416,7 +416,7 @@ Restart of one remote die
 A remote die that is reset alone restarts its sequence numbers and loses the grants that it had not applied (review case C11). It asks for a restart with a restart request flit, and the block then restarts that die alone, as follows:
 
 1. The request is accepted on ``sh_rx`` at edge ``E`` into the RX flit register. At ``E + 2`` the RX side clears the die's acknowledged bit and sets its request flag, so the die is ineligible from the word in cycle 5 after that edge and its data flits are discarded until the new acknowledge.
-2. At ``E + 3``, the next clk_core edge without a clk_half edge, the request is taken on the core side. ``die_hold`` is set, the die restart count is raised and the die's timer starts at 0. While ``die_hold`` is set, the die's reports are dropped from the report queue without a search, and the RX side ignores its acknowledges and requests.
+2. At ``E + 3``, the next clk_core edge without a clk_half edge, the request is taken on the core side. ``die_hold`` is set, the die restart count is raised and the die's timer starts at 0. While ``die_hold`` is set, the die's reports are dropped in arrival order without a search: each leaves the report queue at the edge after it reaches its head (``A + 4`` at the earliest for a report accepted at edge ``A``), whatever search is in progress, and no report is searched at that edge. The RX side ignores the die's acknowledges and requests.
 3. When the timer reaches 7, ``die_clear`` is set at ``E + 11``. By then the last grant word that passed eligibility (cycle 5 closing at ``E + 2``) has been inserted, queued and written back, and a search of the die's reports taken at ``E + 3`` at the latest has landed its overwrite at ``E + 7``. At ``E + 12`` the window clears the die's pending bits, its sequence counter restarts at 1, and the die's ledger engine starts its initialization pass, which writes 0 to words 0 to 127 of ``u_led`` ``d`` and ``u_occ`` ``d`` at ``E + 13`` to ``E + 140``, while the die has no grant and no report to write.
 4. When the timer reaches 140, ``restart_wanted`` is set at ``E + 144``. At ``E + 145``, when the TX queue of the die has room, ``restart_pending`` is set, and at ``E + 147``, the next edge without a clk_half edge, the restart flit is written into the queue behind any grant entries still there and ``die_hold`` falls. The die discards those entries.
 
@@ -435,7 +435,7 @@ The die numbers in ``DIE_MAP`` must differ. The RX side maps a physical die numb
 Ring reset
 ~~~~~~~~~~
 
-A reset of the ring domain alone leaves the core configuration and the tables intact, ``DIE_MAP`` and its stored restart number included, and clears the node's restart number (section Restart number). A packet being received or sent is dropped. A configuration access that was handed to the core side when the reset came either takes effect or does not; the order is free. After the ring reset, the ring side waits until the core side has answered any old request before it hands over a new one.
+A reset of the ring domain alone leaves the core configuration and the tables intact, ``DIE_MAP`` and its stored restart number included, and clears the node's restart number (section Restart number). A packet being received or sent is cut off, and a word transferred at the first two clk_ring edges after ``rst_ring_n`` falls is lost with it, so every node of one ring is reset together (interface specification, Reset and start). A configuration access that was handed to the core side when the reset came either takes effect or does not; the order is free. After the ring reset, the ring side waits until the core side has answered any old request before it hands over a new one.
 
 Ring to core crossing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -523,7 +523,7 @@ These checks are made in every run:
 
 * every north grant is presented exactly in cycle 9 of its visit, in grant order, and matches the predicted word (in ``test=backpressure``, in any later cycle, in order)
 * every ``sh_tx`` flit is checked at its clk_half edge for the packer's die order, its entry count and its entries' sequence numbers
-* from the 7th clk_core edge after ``rst_core_n`` falls, ``nc_qtr_phase`` is low until ``P``, ``nc_gnt_valid``, ``nc_pause_ready``, ``sh_tx_valid`` and ``sh_rx_ready`` until ``S``, and ``nq_occ_ready`` until the marker is accepted, while ``rw_ready`` and ``re_valid`` are low in a ring reset
+* after the 7th clk_core edge after ``rst_core_n`` falls, ``nc_qtr_phase`` is low until ``P``, ``nc_gnt_valid``, ``nc_pause_ready``, ``sh_tx_valid`` and ``sh_rx_ready`` until ``S``, and ``nq_occ_ready`` until the marker is accepted; after the 4th clk_ring edge after ``rst_ring_n`` falls and until it rises, ``rw_ready`` and ``re_valid`` are low (section What is not run)
 * a ``valid`` holds its data until the transfer, and ``sh_tx`` and ``sh_rx_ready`` change only at ``sh_clk`` edges, ``nq_occ_ready`` only at clk_qtr edges
 * after each core reset, ``sh_clk`` and ``nc_qtr_phase`` keep the phase given by ``P``, and the restart marker is presented in cycle ``S``
 * every ring reply is compared with the registers as written, and ``STATUS`` with the window entries that the grants and reports allow
@@ -561,7 +561,7 @@ States below are those of run release 1.0, built from an empty folder at commit 
      - passed
    * - from a random start state
      - sign-off ``gatesim``, ``make xprop-sim``
-     - Every run, ``test=reset_min`` included, on the synthesized and the final netlist from three random starts and from all ones. The four-state simulation releases both resets at their minimum lengths from an unknown state. On the RTL the bench starts from Verilator's zero state.
+     - Every run, ``test=reset_min`` included, on the synthesized and the final netlist from three random starts and from all ones. By the rule of the interface specification (Reset and start), the testbench discards every grant word and TX flit transferred at the first seven clk_core edges after power-up. The four-state simulation releases both resets at their minimum lengths from an unknown state. On the RTL the bench starts from Verilator's zero state.
      - passed
    * - reset in each cycle of a transfer between clocks
      - ``test=reset_min``, ``test=ring_reset``
@@ -781,4 +781,4 @@ Each finding of the design review is covered as follows. The review names two ru
 What is not run
 ~~~~~~~~~~~~~~~
 
-Power takes its activity from the whole workload run rather than its measured window. The window fractions of section Window size are held as ceilings only. No run states a floor for them, because the specification does not size what else makes a remote die ineligible in ``test=window`` (write slots taken by its reports, which come every 4 or 12 cycles, the cap of ``2 * HIST_DEPTH`` entries a die, and entries freed in the last three cycles), so the share that a run must reach cannot be derived from it. Its entries also live 92 to 93 cycles, longer than the 88 to 90 of section Window size, because the testbench's dies report every 4 and 12 cycles rather than in every flit. In review case C9 the timing of two macros at one edge cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part. In review case P6 the edge of the write is derived from the two-flop synchronizer and is not seen at a port. The testbench of commit ``abbc097`` has run on both netlists in the whole sign-off of commit ``c976a04``, without delays. The bench on the RTL starts from a zero state, and random starts are left to the netlists. No gate-level run has delays, the four-state simulation runs on the RTL alone, and the scan simulation shifts without a capture cycle. No multicycle path is used, so none needs an assertion.
+Power takes its activity from the whole workload run rather than its measured window. The window fractions of section Window size are held as ceilings only. No run states a floor for them, because the specification does not size what else makes a remote die ineligible in ``test=window`` (write slots taken by its reports, which come every 4 or 12 cycles, the cap of ``2 * HIST_DEPTH`` entries a die, and entries freed in the last three cycles), so the share that a run must reach cannot be derived from it. Its entries also live 92 to 93 cycles, longer than the 88 to 90 of section Window size, because the testbench's dies report every 4 and 12 cycles rather than in every flit. In review case C9 the timing of two macros at one edge cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part. In review case P6 the edge of the write is derived from the two-flop synchronizer and is not seen at a port. The testbench of commit ``abbc097`` has run on both netlists in the whole sign-off of commit ``c976a04``, without delays. The bench on the RTL starts from a zero state, and random starts are left to the netlists. No gate-level run has delays, the four-state simulation runs on the RTL alone, and the scan simulation shifts without a capture cycle. The testbench judges ``rw_ready`` and ``re_valid`` low in a ring reset only after the 4th clk_ring edge after ``rst_ring_n`` falls, not after the 2nd, so the 3rd and 4th edges are not judged, and neither is a ring reset of four cycles, which rises at its 4th edge. Of the twelve runs, eleven judge their first ring reset (five cycles) in one clk_ring cycle and ``test=ring_reset`` one more of its 26 ring resets; ``test=reset_min`` judges none. No multicycle path is used, so none needs an assertion.
