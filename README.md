@@ -8,7 +8,7 @@ The picture is the final routed layout (run fifth routed layout, which release 1
 
 **Release 1.0 is commit `f902209`, and the block is signed off.** In a fresh clone of that commit with an empty build folder, one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ran from synthesis to GDS and sign-off in 2 hours 42 minutes and gave SIGNOFF PASS in both modes (28 checks passed, none open, `signoff/pending` empty), and all four of its steps passed: sign-off, the project's eight reports, the scan shift simulation through all nine chains and the four-state simulation. `make handoff` then wrote the eleven views and passed its ten read-back checks, and `make handoff-check-bad` saw both comparisons fail on their bad inputs. `signoff run --release` on that build gave SIGNOFF PASS with the record compared (29 passed, run release 1.0). The final database equals that of run fifth routed layout, so the figures below are that run's too.
 
-Commits after `f902209` change the testbench, the documents and the records only, so no stage input has changed. At commit `c976a04`, which holds the later testbench, a whole `signoff run --record` on the release 1.0 build gave SIGNOFF PASS (28 passed), and `runs/signoff.csv` is its record.
+Commits after `f902209` change the testbench, the documents and the records, and one comment in `flow/pdn.tcl` (commit `6a0a036`). That file is a floorplan input, so a build of a later commit runs the stages from the floorplan again; the grid commands are the same. At commit `c976a04`, which holds the later testbench, a whole `signoff run --record` on the release 1.0 build gave SIGNOFF PASS (28 passed), and `runs/signoff.csv` is its record.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Open (none of these fails a check):
 - Hold margin is thin: +1.2 ps at FF in both modes, on scan hops (`u_flit.report_rd[0]` to `u_ledger2.value6[41]/SI`), and setup +7.3 ps at SS. The scan ports' hold at FF is +5.9 ps. Hold in flat timing at the die can read 4 to 6 ps worse than the block alone (integration notes, section Timing model), so the die has to leave that margin on the block's paths. A hold margin of 15 ps after global route doubled the hold cells and left setup at -123.9 ps on the global route's estimate, so it was not kept (run fifth routed layout). The ECO's hold rounds can only slow SLVT buffers, since the kit's hold cells have no slower flavor among the libraries the flow reads.
 - Static IR drop: sign-off took every M9 supply strap as an ideal source along its length, so the block's 2.33% leaves the die 0.67% of the 3% budget (integration notes, section Power). No analysis with the die's real bumps has been run, and the register files' power is an estimate from their typical view.
 - `make eco-reroute`, the ECO that adds cells and routes the changed nets again, stops before its detailed route (run ECO stage); it is not in the path to the final database.
-- Test plan gaps (specification, section Test plan, What is not run): power takes its activity from the whole workload run, not its measured window; the window fractions are checked as ceilings only; the timing of two macros at one edge in review case C9 cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part; no gate-level run has delays, and the scan simulation has no capture cycle.
+- Test plan gaps (specification, section Test plan, What is not run): power takes its activity from the whole workload run, not its measured window; the window fractions are checked as ceilings only; the timing of two macros at one edge in review case C9 cannot show in a zero-delay simulation, and cases P3 and P4 are covered in part; no gate-level run has delays, and the scan simulation has no capture cycle; the testbench judges `rw_ready` and `re_valid` low in a ring reset only after its 4th clk_ring edge, so it misses the 3rd and 4th edges and every four-cycle ring reset.
 - One mutant survives (`nc_qtr_phase`, interface specification, Reset and start): it changes the port only in the first six edges of a core reset, which the specification leaves free.
 - The Liberty models' arcs are scalar and set from the block's own timing, since the installed model writer was up to 31.7 ps off (it leaves out the derates) and gives the divided clocks' ports no arcs. Those ports' arcs are related to `clk_core` (integration notes, section Timing model). The model comparison is therefore a read-back check.
 
