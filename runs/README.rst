@@ -266,6 +266,16 @@ Each row is one run of the flow on the commit named. Slack is at the slow corner
      - as release 1.0
      - 15,107 (sign-off)
      - as release 1.0
+   * - rebuild at 6a0a036 (``rebuild_6a0a036.rst``)
+     - ``6a0a036`` from an empty build (a comment of ``flow/pdn.tcl`` changed), one ``make signoff``, then ``make handoff``
+     - synthesis to GDS, sign-off, reports, both simulations and the hand-off views: SIGNOFF PASS, 28 passed, 4 of 4 steps, hand-off 10 of 10 checks; record unchanged
+     - +7.3 (sign-off, SS)
+     - 0 (sign-off)
+     - +1.2 (sign-off, FF); +6.6 (TT); +7.4 (SS)
+     - 0
+     - 0 (router, 59.1 minutes at eight threads, peak 33.5 GB); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 15,107 (sign-off)
+     - 99,623 (final); 87,913 synthesized; 780,917 um of wire, as release 1.0
 
 Worst setup slack per pair of clocks at the slow corner, functional view (test controls at 0), third placement (ps):
 

@@ -8,7 +8,7 @@ The picture is the final routed layout (run fifth routed layout, which release 1
 
 **Release 1.0 is commit `f902209`, and the block is signed off.** In a fresh clone of that commit with an empty build folder, one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ran from synthesis to GDS and sign-off in 2 hours 42 minutes and gave SIGNOFF PASS in both modes (28 checks passed, none open, `signoff/pending` empty), and all four of its steps passed: sign-off, the project's eight reports, the scan shift simulation through all nine chains and the four-state simulation. `make handoff` then wrote the eleven views and passed its ten read-back checks, and `make handoff-check-bad` saw both comparisons fail on their bad inputs. `signoff run --release` on that build gave SIGNOFF PASS with the record compared (29 passed, run release 1.0). The final database equals that of run fifth routed layout, so the figures below are that run's too.
 
-Commits after `f902209` change the testbench, the documents and the records, and one comment in `flow/pdn.tcl` (commit `6a0a036`). That file is a floorplan input, so a build of a later commit runs the stages from the floorplan again; the grid commands are the same. At commit `c976a04`, which holds the later testbench, a whole `signoff run --record` on the release 1.0 build gave SIGNOFF PASS (28 passed), and `runs/signoff.csv` is its record.
+Commits after `f902209` change the testbench, the documents and the records, and one comment in `flow/pdn.tcl` (commit `6a0a036`). That file is a floorplan input, so a build of a later commit runs the stages from the floorplan again; the grid commands are the same. A build of `6a0a036` from an empty folder (run rebuild at 6a0a036: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in 2 hours 48 minutes, then `make handoff`) gave SIGNOFF PASS (28 passed), 4 of 4 steps, the same slack, cell, wire length, IR drop and power figures, a record equal to `runs/signoff.csv`, and the hand-off's ten checks passed. At commit `c976a04`, which holds the later testbench, a whole `signoff run --record` on the release 1.0 build gave SIGNOFF PASS (28 passed), and `runs/signoff.csv` is its record.
 
 ## Targets and results
 
